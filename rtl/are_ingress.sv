@@ -59,8 +59,9 @@ module are_ingress (
   logic [28:0]                 following_fields;
   logic [28:0]                 head_fields;
 
-  logic [255:0]                stage_data;
-  logic [7:0]                  stage_scale;
+  logic [1:0][255:0]           stage_data;
+  logic [1:0][7:0]             stage_scale;
+  logic                        stage_slot;
 
   // port registers: every port goes straight to a flop
   always_ff @(posedge clk) begin
@@ -136,11 +137,23 @@ module are_ingress (
   assign head_beat = head_fields[7:1];
   assign head_fmt = head_fields[0];
 
-  // decision stage data
+  // Decision stage data in two slots: the slot of the beat at the decision stage holds, the other loads the
+  // buffer head every cycle, and head_take only flips the slot. The 264 data flops so load from a flop, not
+  // from the decision.
   always_ff @(posedge clk) begin
-    if (head_take) begin
-      stage_data <= buffer_data[read_index];
-      stage_scale <= buffer_scale[read_index];
+    if (!rst_n) begin
+      stage_slot <= 1'b0;
+    end else begin
+      stage_slot <= stage_slot ^ head_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (stage_slot != slot[0]) begin
+        stage_data[slot] <= buffer_data[read_index];
+        stage_scale[slot] <= buffer_scale[read_index];
+      end
     end
   end
 
@@ -151,7 +164,7 @@ module are_ingress (
       event_scale_error <= 1'b0;
     end else begin
       acc_valid <= command_issue;
-      event_scale_error <= command_issue && (stage_scale[7] != stage_scale[6]);
+      event_scale_error <= command_issue && (stage_scale[stage_slot][7] != stage_scale[stage_slot][6]);
     end
   end
 
@@ -162,9 +175,9 @@ module are_ingress (
     acc_last <= command_last;
     acc_clear <= command_clear;
     acc_fmt <= command_fmt;
-    acc_scale <= stage_scale;
+    acc_scale <= stage_scale[stage_slot];
     for (int lane = 0; lane < 4; lane++) begin
-      acc_data[lane] <= stage_data[64*lane +: 64];
+      acc_data[lane] <= stage_data[stage_slot][64*lane +: 64];
     end
   end
 
