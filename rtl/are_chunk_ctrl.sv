@@ -62,6 +62,11 @@ module are_chunk_ctrl (
   logic [3:0]             last_count;
   logic                   last_clear;
 
+  logic [1:0][7:0]        write_group;
+  logic [1:0]             write_clear;
+  logic [7:0]             write_high;
+  logic [15:0]            write_low;
+
   logic                   stage_valid;
   logic [7:0]             stage_tensor;
   logic [12:0]            stage_chunk;
@@ -104,11 +109,25 @@ module are_chunk_ctrl (
   // PEERS comes straight from its register, so a chunk allocated in the cycle after a write uses the new value
   assign peers_minus_one = peers - 4'd1;
 
+  // The counters take a command's update one cycle after its issue, so the lookup takes the update still
+  // pending from the write registers, and the decision stage corrects for the command issued in the previous cycle.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      last_hit[s] = window_valid[1] && (window_set[1] == s[0]);
+    end
+  end
+
   // set lookup, counter read and window check at the buffer head
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       lookup_match[s] = (set_state[s] == SET_ACCUM) && (set_tensor[s] == head_tensor) && (set_chunk[s] == head_chunk);
-      lookup_count[s] = contributions[s][head_beat];
+      if (last_hit[s] && (window_beat[1] == head_beat)) begin
+        lookup_count[s] = last_count;
+      end else if (write_clear[s]) begin
+        lookup_count[s] = 4'd0;
+      end else begin
+        lookup_count[s] = contributions[s][head_beat];
+      end
       for (int age = 2; age <= WINDOW; age++) begin
         lookup_conflict[s][age] = window_valid[age-1] && (window_set[age-1] == s[0]) && (window_beat[age-1] == head_beat);
       end
@@ -120,7 +139,6 @@ module are_chunk_ctrl (
   // correct the lookup for the command issued in the previous cycle
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      last_hit[s] = window_valid[1] && (window_set[1] == s[0]);
       allocated_before[s] = last_hit[s] && last_clear;
       same_beat_before[s] = last_hit[s] && stage_same_beat;
       current_match[s] = (stage_match[s] && (set_state[s] == SET_ACCUM)) || (allocated_before[s] && stage_same_chunk);
@@ -219,12 +237,41 @@ module are_chunk_ctrl (
     last_clear <= command_clear;
   end
 
+  // Counter write registers: one enable flop for each group of 16 counters and a decoded beat, so the
+  // decision drives a few flops and the 1,024 counter bits load from flops. Reset clears every counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_group <= '1;
+      write_clear <= 2'b11;
+      write_high <= 8'd0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        write_clear[s] <= command_issue && command_clear && (command_set == s[0]);
+        for (int group = 0; group < 8; group++) begin
+          write_group[s][group] <= command_issue && (command_set == s[0]) &&
+                                   (command_clear || (stage_beat[6:4] == group[2:0]));
+        end
+      end
+      for (int group = 0; group < 8; group++) begin
+        write_high[group] <= command_issue && (stage_beat[6:4] == group[2:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int low = 0; low < 16; low++) begin
+      write_low[low] <= (stage_beat[3:0] == low[3:0]);
+    end
+  end
+
   // contribution counters; an allocating beat clears its set and counts itself
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int b = 0; b < 128; b++) begin
-        if (command_issue && (command_set == s[0]) && (command_clear || (stage_beat == b[6:0]))) begin
-          contributions[s][b] <= (stage_beat == b[6:0]) ? new_count : 4'd0;
+        if (write_group[s][b/16] && write_high[b/16] && write_low[b%16]) begin
+          contributions[s][b] <= last_count;
+        end else if (write_group[s][b/16] && write_clear[s]) begin
+          contributions[s][b] <= 4'd0;
         end
       end
     end
@@ -232,15 +279,22 @@ module are_chunk_ctrl (
 
   // completed beats and set records
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (command_issue && (command_set == s[0])) begin
-        if (command_clear) begin
-          done_beats[s] <= {7'd0, command_last};
-          set_tensor[s] <= stage_tensor;
-          set_chunk[s] <= stage_chunk;
-          set_fmt[s] <= stage_fmt;
-        end else begin
-          done_beats[s] <= done_beats[s] + {7'd0, command_last};
+    if (!rst_n) begin
+      done_beats <= '0;
+      set_tensor <= '0;
+      set_chunk <= '0;
+      set_fmt <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (command_issue && (command_set == s[0])) begin
+          if (command_clear) begin
+            done_beats[s] <= {7'd0, command_last};
+            set_tensor[s] <= stage_tensor;
+            set_chunk[s] <= stage_chunk;
+            set_fmt[s] <= stage_fmt;
+          end else begin
+            done_beats[s] <= done_beats[s] + {7'd0, command_last};
+          end
         end
       end
     end
