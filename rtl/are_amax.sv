@@ -217,17 +217,26 @@ module are_amax (
     end
   end
 
-  // request queue
+  // request queue; set and lost bits reset, since the return path copies the head entry every cycle
   always_ff @(posedge clk) begin
     if (push) begin
       queue_tensor[queue_tail] <= amax_tx_data[39:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_set <= '0;
+    end else if (push) begin
       queue_set[queue_tail] <= offer_set;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (push && (queue_tail == entry[1:0])) begin
+      if (!rst_n) begin
+        queue_lost[entry] <= 1'b0;
+      end else if (push && (queue_tail == entry[1:0])) begin
         queue_lost[entry] <= offer_lost || power_down;
       end else if (power_down) begin
         queue_lost[entry] <= 1'b1;

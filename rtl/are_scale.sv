@@ -181,7 +181,8 @@ module are_scale (
     end
   end
 
-  // read stage: the row arrives from the macros
+  // read stage: the row arrives from the macros; the flags are gated with the valid bit, so an unwritten
+  // queue entry's copy is never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -190,10 +191,10 @@ module are_scale (
     end
     read_tensor <= return_tensor;
     read_magnitude <= return_magnitude;
-    read_history <= return_history;
-    read_rescale <= return_rescale;
-    read_drain <= return_drain;
-    read_set <= return_set;
+    read_history <= return_valid && return_history;
+    read_rescale <= return_valid && return_rescale;
+    read_drain <= return_valid && return_drain;
+    read_set <= return_valid && return_set;
   end
 
   // The macros stand apart in the west strip, so their outputs go into flops beside them with no logic
