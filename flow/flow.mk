@@ -77,6 +77,7 @@ LANE_ROUTE_ENV := $(LANE_STAGE_ENV) \
 # Stage input digests
 # A digest is rewritten only when the content of its stage's inputs changes, and it holds the digest of the stage
 # before, so make re-runs a stage, and the stages after it, only after a change of content.
+# Synthesis reads only the RTL files that the design description names, so its bench runs rebuild nothing.
 define lane_digest
 $(LANE_DIGEST)/$(1).sha256: FORCE $(filter $(LANE_DIGEST)/%,$(3))
 	@mkdir -p $$(@D)
@@ -85,7 +86,7 @@ $(LANE_DIGEST)/$(1).sha256: FORCE $(filter $(LANE_DIGEST)/%,$(3))
 endef
 
 LANE_COMMON := flow/common/open.tcl flow/lane/settings.tcl
-$(eval $(call lane_digest,synth,$(LANE_ORFS) $(LANE_VT),designs/are_lane.json $(LANE_RTL) $(LANE_CONFIG) sdc/are_lane.sdc))
+$(eval $(call lane_digest,synth,$(LANE_ORFS) $(LANE_VT),$(LANE_RTL) $(LANE_CONFIG) sdc/are_lane.sdc))
 $(eval $(call lane_digest,floorplan,$(LANE_STAGE_ENV),$(LANE_DIGEST)/synth.sha256 $(LANE_COMMON) flow/common/floorplan.tcl flow/lane/floorplan.tcl sdc/are_lane.sdc))
 $(eval $(call lane_digest,pdn,$(LANE_STAGE_ENV),$(LANE_DIGEST)/floorplan.sha256 $(LANE_COMMON) flow/common/pdn.tcl flow/lane/pdn.tcl))
 $(eval $(call lane_digest,scan,$(LANE_STAGE_ENV),$(LANE_DIGEST)/pdn.sha256 $(LANE_COMMON) flow/common/scan.tcl))
