@@ -62,10 +62,12 @@ module are_chunk_ctrl (
   logic [3:0]             last_count;
   logic                   last_clear;
 
-  logic [1:0][7:0]        write_group;
+  logic [1:0][7:0]        write_hit;
+  logic [1:0][7:0]        write_wipe;
   logic [1:0]             write_clear;
-  logic [7:0]             write_high;
   logic [15:0]            write_low;
+  logic [1:0][127:0]      counter_take;
+  logic [1:0][127:0]      counter_keep;
 
   logic                   stage_valid;
   logic [7:0]             stage_tensor;
@@ -237,23 +239,21 @@ module are_chunk_ctrl (
     last_clear <= command_clear;
   end
 
-  // Counter write registers: one enable flop for each group of 16 counters and a decoded beat, so the
-  // decision drives a few flops and the 1,024 counter bits load from flops. Reset clears every counter.
+  // Counter write registers: a hit and a clear flop for each set and group of 16 counters and the low beat
+  // bits decoded, so the decision drives a few flops and the 1,024 counter bits load from flops.
+  // Reset clears every counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_group <= '1;
+      write_hit <= '0;
+      write_wipe <= '1;
       write_clear <= 2'b11;
-      write_high <= 8'd0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         write_clear[s] <= command_issue && command_clear && (command_set == s[0]);
         for (int group = 0; group < 8; group++) begin
-          write_group[s][group] <= command_issue && (command_set == s[0]) &&
-                                   (command_clear || (stage_beat[6:4] == group[2:0]));
+          write_hit[s][group] <= command_issue && (command_set == s[0]) && (stage_beat[6:4] == group[2:0]);
+          write_wipe[s][group] <= command_issue && command_clear && (command_set == s[0]);
         end
-      end
-      for (int group = 0; group < 8; group++) begin
-        write_high[group] <= command_issue && (stage_beat[6:4] == group[2:0]);
       end
     end
   end
@@ -265,14 +265,19 @@ module are_chunk_ctrl (
   end
 
   // contribution counters; an allocating beat clears its set and counts itself
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 128; b++) begin
+        counter_take[s][b] = write_hit[s][b/16] && write_low[b%16];
+        counter_keep[s][b] = !counter_take[s][b] && !write_wipe[s][b/16];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int b = 0; b < 128; b++) begin
-        if (write_group[s][b/16] && write_high[b/16] && write_low[b%16]) begin
-          contributions[s][b] <= last_count;
-        end else if (write_group[s][b/16] && write_clear[s]) begin
-          contributions[s][b] <= 4'd0;
-        end
+        contributions[s][b] <= ({4{counter_take[s][b]}} & last_count) | ({4{counter_keep[s][b]}} & contributions[s][b]);
       end
     end
   end
