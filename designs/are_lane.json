@@ -43,7 +43,18 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts +seed=1",
+      "+test=ready +seed=2",
+      "+test=peers +seed=3",
+      "+test=returns +seed=4",
+      "+test=power +seed=5",
+      "+test=interleave +seed=6",
+      "+test=special +seed=7 +sram_fault=cf,u_scale.u_scale,255,2,254,2",
+      "+test=resets +seed=8",
+      "+test=reset_length +seed=9 +sram_fault=sa1,u_history,255,40",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=cf,u_lane1,100,9,37,50"
     ],
     "data": [
       "tests/cases"

@@ -205,6 +205,8 @@ module are_tb;
   int           offer_delay;
   logic         tx_valid_before;
   int           power_up_cycles;
+  logic         close_pending;
+  logic [39:0]  close_expected;
 
   // stream monitors
   int in_transfers;
@@ -396,7 +398,14 @@ module are_tb;
       offer_delay = cycle - last_accept_cycle;
     tx_valid_before <= rst_n && amax_tx_valid;
 
-    if (rst_n && amax_tx_valid && amax_tx_ready) begin
+    if (rst_n && amax_tx_valid && amax_tx_ready && close_pending) begin
+      if (amax_tx_data != close_expected)
+        fail($sformatf("close-maximum chunk: amax request 0x%010x, expected 0x%010x", amax_tx_data, close_expected));
+      else
+        $display("cycle %0d: close-maximum chunk offered amax 0x%010x", cycle, amax_tx_data);
+      close_pending = 1'b0;
+      last_progress = cycle;
+    end else if (rst_n && amax_tx_valid && amax_tx_ready) begin
       record = amax_expected[tx_ptr];
       if (tx_ptr >= AMAX_DEPTH || record[95:88] == 8'hFF) begin
         fail($sformatf("unexpected amax request 0x%010x", amax_tx_data));
@@ -634,10 +643,16 @@ module are_tb;
     last_progress = cycle;
   endtask
 
-  // Ingress beat: held until taken
+  // Ingress beat from the model's hash
   task automatic drive_beat(input logic [7:0] tensor, input logic [19:0] offset, input logic [7:0] scale,
                             input logic fmt, input logic [7:0] and_mask, input logic [7:0] or_mask,
                             input logic [23:0] seed, input int gap);
+    drive_word(tensor, offset, scale, fmt, beat_data(seed, and_mask, or_mask), gap);
+  endtask
+
+  // Ingress word: held until taken
+  task automatic drive_word(input logic [7:0] tensor, input logic [19:0] offset, input logic [7:0] scale,
+                            input logic fmt, input logic [255:0] data, input int gap);
     int idle;
     idle = gap;
     if (gap_percent > 0 && $urandom_range(99) < gap_percent)
@@ -651,7 +666,7 @@ module are_tb;
     in_offset = offset;
     in_scale = scale;
     in_fmt = fmt;
-    in_data = beat_data(seed, and_mask, or_mask);
+    in_data = data;
 
     // ready is read at the edge, before the engine's flops update
     forever begin
@@ -1068,6 +1083,39 @@ module are_tb;
     apb_write_check(ADDRESS_IRQ_ENABLE, {24'd0, enable_after}, 1'b0);
   endtask
 
+  // Chunk whose maximum lies in the low fraction bits
+  // In beat 0, lane 0 sums element 4 to 1.0625 and element 6 to 1.03125 from two peers; every other element is
+  // zero. The two sums agree above fraction bit 19 and no single FP8 code sets bits below 20, so only a maximum
+  // tree that compares every bit of the sums offers 1.0625. The request gets no return, so the run ends with it.
+  task automatic close_maximum_chunk();
+    logic [255:0] data;
+    int           waited;
+    tx_ready_mode = READY_HIGH;
+    apb_write_check(ADDRESS_PEERS, 32'd2, 1'b0);
+    close_expected = {8'd201, 32'h3F880000};
+    close_pending = 1'b1;
+    for (int beat = 0; beat < 128; beat++)
+      for (int peer = 0; peer < 2; peer++) begin
+        data = '0;
+        if (beat == 0) begin
+          data[39:32] = peer == 0 ? 8'h38 : 8'h18;
+          data[55:48] = peer == 0 ? 8'h38 : 8'h10;
+        end
+        drive_word(8'd201, {13'd0, beat[6:0]}, 8'd0, 1'b0, data, 0);
+      end
+
+    // the offer follows the last beat within the gather latency
+    waited = 0;
+    while (close_pending && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (close_pending) begin
+      fail("close-maximum chunk: no amax request within 2000 cycles");
+      close_pending = 1'b0;
+    end
+  endtask
+
   // Script interpreter
   task automatic run_script();
     logic [95:0] line;
@@ -1286,6 +1334,8 @@ module are_tb;
     offer_delay = 0;
     tx_valid_before = 1'b0;
     power_up_cycles = 0;
+    close_pending = 1'b0;
+    close_expected = '0;
     for (int index = 0; index < AMAX_DEPTH; index++)
       return_due[index] = 0;
 
@@ -1350,6 +1400,10 @@ module are_tb;
     presetn = 1'b1;
 
     run_script();
+
+    // sums that differ only below the codes' fraction
+    if (test_name == "peers")
+      close_maximum_chunk();
 
     // everything expected was seen exactly once
     wait_cycles(20);
