@@ -1,7 +1,12 @@
 # Top level flow targets
 
 TOP_BUILD ?= $(CURDIR)/build/top
-TOP_LANE_VIEWS ?= $(TOP_BUILD)/lane_views
+
+# Lane views: the lane flow's final ones, or else those written from the placed lane
+# CI builds the lane only through placement, so its early sign-off of the top reads the placed lane's views.
+TOP_PLACED_LANE_VIEWS ?= $(TOP_BUILD)/lane_views
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/are_lane.lef),$(LANE_VIEWS),$(TOP_PLACED_LANE_VIEWS))
+TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
 TOP_ORFS_WORK = $(TOP_BUILD)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS_WORK)/results/asap7/are_top/base
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -18,13 +23,19 @@ TOP_CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-TOP_SLOW_LIB_FILES = $(call TOP_CELL_LIBS,SS) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x32.lib \
-  $(TOP_LANE_VIEWS)/are_lane_slow.lib
+TOP_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x32.lib
+TOP_SLOW_LIB_FILES = $(call TOP_CELL_LIBS,SS) $(TOP_MACRO_LIBS) $(TOP_LANE_VIEWS)/are_lane_slow.lib
+TOP_TYPICAL_LIB_FILES = $(call TOP_CELL_LIBS,TT) $(TOP_MACRO_LIBS) $(TOP_LANE_VIEWS)/are_lane_typical.lib
+TOP_FAST_LIB_FILES = $(call TOP_CELL_LIBS,FF) $(TOP_MACRO_LIBS) $(TOP_LANE_VIEWS)/are_lane_fast.lib
 
 # Environment of the project's stage scripts
 TOP_STAGE_ENV = COMMON_DIR=$(CURDIR)/flow/common LEVEL_DIR=$(CURDIR)/flow/top BUILD_DIR=$(TOP_BUILD) \
   DESIGN_NAME=are_top PLATFORM_DIR=$(TOP_PLATFORM) SDC_FILE=$(CURDIR)/sdc/are_top.sdc SIGNOFF_MODE=flow \
   LEF_FILES="$(strip $(TOP_LEF_FILES))" LIB_FILES="$(strip $(TOP_SLOW_LIB_FILES))" LANE_VIEWS=$(TOP_LANE_VIEWS)
+
+# Stages from the clock tree on load the slow and fast corners, and repair with the synthesis cell list
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ROUTE_ENV = $(TOP_STAGE_ENV) FAST_LIB_FILES="$(strip $(TOP_FAST_LIB_FILES))" DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan
 
@@ -36,7 +47,7 @@ top-synth: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/synth.v: $(wildcard rtl/*.sv) flow/top/config.mk sdc/are_top.sdc
 	mkdir -p $(TOP_BUILD)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=4 \
-	  "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(TOP_ORFS_RESULTS)/1_2_yosys.v
+	  "DONT_USE_CELLS=$(TOP_DONT_USE)" $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	perl -0pe 's/\bare_lane #\((?:\s*\.\w+\([^()]*\),?)*\s*\)/are_lane/g' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
 
 # Floorplan: the L outline, lanes, macros, pins, taps
@@ -49,16 +60,16 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/t
 # database, each corner in a session of its own, from the lane's constraints without their driving cell. The lane's
 # database is only read here, never made, so this target leaves the lane's build to its own flow.
 LANE_PLACED_DB ?= $(CURDIR)/build/lane/3_place.odb
-TOP_LANE_VIEW = LANE_CORNER=$(1) LANE_VIEWS=$(TOP_LANE_VIEWS) LANE_DB=$(TOP_LANE_VIEWS)/are_lane_place.odb \
+TOP_LANE_VIEW = LANE_CORNER=$(1) LANE_VIEWS=$(TOP_PLACED_LANE_VIEWS) LANE_DB=$(TOP_PLACED_LANE_VIEWS)/are_lane_place.odb \
   SIGNOFF_MODE=func PLATFORM_DIR=$(TOP_PLATFORM) \
   LIB_FILES="$(strip $(call TOP_CELL_LIBS,$(2)) $(TOP_LIB_DIR)/fakeregfile_128x64.lib)" \
-  $(TOP_OPENROAD) -log $(TOP_LANE_VIEWS)/$(1).log flow/top/lane_views.tcl
+  $(TOP_OPENROAD) -log $(TOP_PLACED_LANE_VIEWS)/$(1).log flow/top/lane_views.tcl
 .PHONY: top-lane-views
 top-lane-views:
 	test -f $(LANE_PLACED_DB)
-	mkdir -p $(TOP_LANE_VIEWS)
-	cp -p $(LANE_PLACED_DB) $(TOP_LANE_VIEWS)/are_lane_place.odb
-	grep -v set_driving_cell sdc/are_lane.sdc > $(TOP_LANE_VIEWS)/are_lane_view.sdc
+	mkdir -p $(TOP_PLACED_LANE_VIEWS)
+	cp -p $(LANE_PLACED_DB) $(TOP_PLACED_LANE_VIEWS)/are_lane_place.odb
+	grep -v set_driving_cell sdc/are_lane.sdc > $(TOP_PLACED_LANE_VIEWS)/are_lane_view.sdc
 	$(call TOP_LANE_VIEW,slow,SS)
 	$(call TOP_LANE_VIEW,typical,TT)
 	$(call TOP_LANE_VIEW,fast,FF)
@@ -115,3 +126,47 @@ top-image:
 top-congestion:
 	test -f $(TOP_BUILD)/3_place.odb
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/congestion.tcl 2>&1 | tee $(TOP_BUILD)/3_place_congestion.log
+
+# Clock tree, with setup and hold repair at both corners
+.PHONY: top-cts top-route top-eco top-final top-image-route
+top-cts: $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/common/cts.tcl flow/common/corners.tcl flow/top/cts.tcl sdc/are_top.sdc
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/common/cts.tcl
+
+# Global and detailed routing
+top-route: $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/common/route.tcl flow/top/route.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+
+# Repair of what extracted timing finds at both corners, then fill
+top-eco: $(TOP_BUILD)/6_eco.odb
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb flow/common/eco.tcl flow/top/eco.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
+
+# Final database, DEF, netlist, parasitics and GDS
+# The GDS takes each lane from the lane flow's GDS. The kit's SRAMs have no layout, and the lanes' sum macros come
+# from the lane's GDS as empty cells, so both are let through empty. The DEF copy is streamed as the lane's is.
+TOP_CELL_GDS = $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+top-final: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb flow/common/final.tcl
+	$(TOP_ROUTE_ENV) TYPICAL_LIB_FILES="$(strip $(TOP_TYPICAL_LIB_FILES))" $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log \
+	  flow/common/final.tcl
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEF_FILES) --reference-dir $(TOP_BUILD)
+	perl -0777 -pe 's/\( (\d+) \* \)(\s+)\( (\d+) \* 0 \)/abs($$1 - $$3) < 9 ? "( $$1 * )" : $$&/ge; \
+	  s/\( \* (\d+) \)(\s+)\( \* (\d+) 0 \)/abs($$1 - $$3) < 9 ? "( * $$1 )" : $$&/ge' \
+	  $(TOP_BUILD)/final.def > $(TOP_BUILD)/final_stream.def
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=are_top -rd in_def=$(TOP_BUILD)/final_stream.def \
+	  -rd in_files='$(TOP_CELL_GDS) $(TOP_LANE_GDS)' -rd seal_file= -rd out_file=$(TOP_BUILD)/final_stream.gds \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	mv $(TOP_BUILD)/final_stream.gds $@
+
+# Picture of the routed top
+TOP_ROUTE_IMAGE ?= runs/are_top_route.png
+top-image-route:
+	test -f $(TOP_BUILD)/final.def
+	klayout -zz -r flow/common/image.py -rd def_file=$(TOP_BUILD)/final.def -rd lefs='$(strip $(TOP_LEF_FILES))' \
+	  -rd out=$(TOP_ROUTE_IMAGE) -rd width=1000 -rd height=420

@@ -11,10 +11,11 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Take the macros' clock pins off the clock net
+# Take the SRAMs' clock pins off the clock net
+# Hardened blocks with a tree of their own are not among these masters, so their clock pins stay on the net.
 set macro_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   foreach pin_name $macro_clock_pins {
@@ -24,6 +25,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $macro_pins] macro clock pins held out of the tree"
+
+# Place each hardened block's clock gate beside the block's clock pin
+# The gate drives that pin alone, and the block's own tree starts there. Placed for wirelength, two gates that share
+# an enable stood together, 136 um from one of their pins.
+set block_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_blocks} {
+    continue
+  }
+  set pin [$inst findITerm $block_clock_pin]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "cts: [$inst getName]/$block_clock_pin has no driving cell"
+  }
+  set gate [$driver getInst]
+  set gate_master [$gate getMaster]
+  set box [$inst getBBox]
+  lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
+  set gap [expr {2 * [$gate_master getHeight]}]
+  set edges [list [expr {$pin_y - [$box yMin]}] south [expr {[$box yMax] - $pin_y}] north \
+    [expr {$pin_x - [$box xMin]}] west [expr {[$box xMax] - $pin_x}] east]
+  switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+    south {
+      $gate setLocation $pin_x [expr {[$box yMin] - $gap}]
+    }
+    north {
+      $gate setLocation $pin_x [expr {[$box yMax] + $gap}]
+    }
+    west {
+      $gate setLocation [expr {[$box xMin] - [$gate_master getWidth] - $gap}] $pin_y
+    }
+    east {
+      $gate setLocation [expr {[$box xMax] + $gap}] $pin_y
+    }
+  }
+  dict set block_gates $inst $gate
+  puts "cts: [$gate getName] moved beside [$inst getName]/$block_clock_pin"
+}
 
 # Build the tree
 # Dummy loads are left out: with both corners loaded the tree builder finds no master for them (CTS-0118).
@@ -49,7 +88,7 @@ foreach inst [$block getInsts] {
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set buffer_width [$buffer_master getWidth]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   set macro_box [$inst getBBox]
@@ -90,6 +129,92 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# Read a block's clock tree delay from its Liberty: the mean of its shortest and longest paths
+proc liberty_tree_delay {master pin_name} {
+  foreach lib $::env(LIB_FILES) {
+    if {![string match *$master* [file tail $lib]]} {
+      continue
+    }
+    set file [open $lib]
+    set in_pin 0
+    set path ""
+    set delays {}
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        set in_pin [expr {$name eq $pin_name}]
+      } elseif {$in_pin && [regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
+        set path $side
+      } elseif {$in_pin && $path ne "" && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
+        lappend delays $value
+        set path ""
+      }
+    }
+    close $file
+    if {[llength $delays]} {
+      return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+  }
+  error "cts: no Liberty in LIB_FILES gives a clock tree path for $master/$pin_name"
+}
+
+# Arrival at a block's registers less the mean arrival at the top's registers, at the slow corner
+proc block_offset {inst tree_delay} {
+  global block_clock_pin block_clock
+  set pin_arrival [get_property [get_pins [$inst getName]/$block_clock_pin] arrival_max_rise]
+  return [expr {$pin_arrival + $tree_delay - [mean_clock_arrival $block_clock slow]}]
+}
+
+# Remove tree buffers left without a load, up to the first that still drives one
+proc prune_branch {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set upper [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+# Balance each hardened block against the registers
+# The tree builder puts the blocks' clock gates on a short tree of their own, apart from the registers' tree. A
+# block's registers are clocked its Liberty's clock tree delay after its pin, so while they come after the mean of the
+# top's registers, the gate's clock input is moved up its tree a level at a time, as long as that brings them nearer.
+if {[dict size $block_gates]} {
+  set_propagated_clock [all_clocks]
+  dict for {inst gate} $block_gates {
+    set tree_delay [liberty_tree_delay [[$inst getMaster] getName] $block_clock_pin]
+    set gate_input [$gate findITerm $gate_clock_pin]
+    set leaf_net [$gate_input getNet]
+    set offset [block_offset $inst $tree_delay]
+    set start $offset
+    set levels 0
+    while {$offset > 0} {
+      set net [$gate_input getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} {
+        break
+      }
+      $gate_input disconnect
+      $gate_input connect [[[$driver getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      set next [block_offset $inst $tree_delay]
+      if {abs($next) >= abs($offset)} {
+        $gate_input disconnect
+        $gate_input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set offset $next
+      incr levels
+    }
+    prune_branch $leaf_net
+    puts [format "cts: %s clocked %d levels above its leaf; its tree %.1f ps, its registers %+.1f ps from the mean, %+.1f ps before" \
+      [$inst getName] $levels $tree_delay $offset $start]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Constrain the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -100,7 +225,7 @@ report_clock_skew -hold
 report_corners "cts before repair"
 
 # Repair setup and hold at both corners
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # Legalize the repairs
