@@ -1,26 +1,65 @@
 # Floorplan and scan targets
 # Usage: openroad -exit -no_splash scripts/check_floorplan.tcl with CHECK_LEVEL (are_lane or are_top),
 # CHECK_ODB and CHECK_SETTINGS (the level's flow scripts that set the values below) in the environment.
+# CHECK_ROUTED=1 makes a database without signal wires a failure.
 
 set level $::env(CHECK_LEVEL)
 set odb $::env(CHECK_ODB)
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set failures 0
+
+# Expected targets by level
+# Utilization, channels, pin edges, the SLVT share and the layers are the targets of the Statement of work:
+# Witherite-ARE, section Targets; the edges of each port group are those of the plan's port table. A lane's
+# utilization counts its cells and macros over its core; the top's counts standard cells over its free area, the core
+# less the lanes, macros and hard blockages.
+if {$level eq "are_lane"} {
+  set settings_needed {max_routing_layer core_utilization row_halo}
+  set routing_top M6
+  set supply_top M6
+  set utilization_start 0.54
+  set utilization_most 0.70
+  set pin_groups {{lane * south M5}}
+  set macro_rules {{fakeregfile_128x64 north}}
+  set chains {{scan_in scan_out}}
+} else {
+  set settings_needed {max_routing_layer row_halo}
+  set routing_top M7
+  set supply_top M9
+  set utilization_start 0.52
+  set utilization_most 0.70
+  set channel_most 12.0
+  set corner_distance 5.0
+  set pin_groups {
+    {ingress {in_*} west {M4 M6}}
+    {egress {out_*} west {M4 M6}}
+    {amax {amax_*} south {M5 M7}}
+    {apb {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr} south {M5 M7}}
+    {power {pwr_iso_*} south {M5 M7}}
+    {core {clk rst_n irq} south {M5 M7}}
+    {test {test_mode scan_en scan_in* scan_out* mbist_*} south {M5 M7}}
+  }
+  set macro_rules {{fakeram_256x128 any} {fakeram7_256x32 any}}
+  set chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
+}
+set slvt_most 0.35
 
 # Read the flow's settings as written
 # Only plain 'set NAME VALUE' lines are read, so the flow scripts themselves are not run here.
-foreach name {max_routing_layer core_utilization row_halo} {
+foreach name $settings_needed {
   set $name ""
 }
+set synchronizer_pattern {(first|second)_stage}
 foreach path $::env(CHECK_SETTINGS) {
   set handle [open $path]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^set (max_routing_layer|core_utilization|row_halo) ([^ ]+)\s*$} $line -> name value]} {
-      set $name $value
+    if {[regexp {^set (\w+) ([^ ]+)\s*$} $line -> name value] && $name in [concat $settings_needed synchronizer_pattern]} {
+      set $name [string trim $value "{}"]
     }
   }
   close $handle
 }
-foreach name {max_routing_layer core_utilization row_halo} {
+foreach name $settings_needed {
   if {[set $name] eq ""} {
     puts "check: FAIL settings: $name is not set in $::env(CHECK_SETTINGS)"
     exit 1
@@ -50,23 +89,6 @@ set die_xmax [$die xMax]
 set die_ymax [$die yMax]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Expected targets by level
-if {$level eq "are_lane"} {
-  set routing_top M6
-  set utilization_start 0.54
-  set utilization_most 0.70
-  set pin_rules {{* south M5}}
-  set macro_rules {{fakeregfile_128x64 north}}
-  set chains {{scan_in scan_out}}
-} else {
-  set routing_top M7
-  set utilization_start 0.52
-  set utilization_most 0.70
-  set pin_rules {{in_* west {M4 M6}} {out_* west {M4 M6}} {* south {M5 M7}}}
-  set macro_rules {{fakeram_256x128 any} {fakeram7_256x32 any}}
-  set chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
-}
-
 # Routing layers
 judge routing/max_layer [expr {$max_routing_layer eq $routing_top}] "the flow routes up to $max_routing_layer, the target is $routing_top"
 set top_level [[$tech findLayer $routing_top] getRoutingLevel]
@@ -85,53 +107,303 @@ foreach bterm [$block getBTerms] {
 }
 judge routing/pins [expr {$high_pins == 0}] "$high_pins signal pin shapes above $routing_top"
 
+# Signal wires up to the top layer
+set decoder [odb::dbWireDecoder]
+set wired 0
+set high_nets {}
+set highest 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
+    continue
+  }
+  incr wired
+  set net_top 0
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $net_top} {
+      set net_top [$layer getRoutingLevel]
+    }
+  }
+  set highest [expr {max($highest, $net_top)}]
+  if {$net_top > $top_level} {
+    lappend high_nets [$net getName]
+  }
+}
+if {$wired} {
+  judge routing/wires [expr {[llength $high_nets] == 0}] "$wired routed signal nets reach up to M$highest, [llength $high_nets] above $routing_top [lrange $high_nets 0 3]"
+} elseif {$routed} {
+  judge routing/wires 0 "no signal net is routed"
+} else {
+  puts "check: n/a routing/wires: no signal net is routed yet"
+}
+
+# Supply wires up to the level's supply layer
+set supply_level [[$tech findLayer $supply_top] getRoutingLevel]
+set high_supply 0
+set supply_boxes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      incr supply_boxes
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $supply_level} {
+        incr high_supply
+      }
+    }
+  }
+}
+judge routing/supply [expr {$supply_boxes > 0 && $high_supply == 0}] "$supply_boxes supply shapes, $high_supply above $supply_top"
+
+# Area of an outline less rectangles
+# The outline is a rectilinear polygon; the rectangles are {xmin ymin xmax ymax} in database units, cut to it.
+proc open_area {polygon rectangles} {
+  global dbu
+  set points [$polygon getPoints]
+  set distinct {}
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [list [[$points get $index] getX] [[$points get $index] getY]]
+    if {$point ne [lindex $distinct end] && $point ne [lindex $distinct 0]} {
+      lappend distinct $point
+    }
+  }
+  # Keep only corners; the core outline repeats a point at every row and closes on its first point.
+  set count [llength $distinct]
+  set outline {}
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $distinct [expr {($index + $count - 1) % $count}]] before_x before_y
+    lassign [lindex $distinct $index] x y
+    lassign [lindex $distinct [expr {($index + 1) % $count}]] after_x after_y
+    if {!(($before_x == $x && $x == $after_x) || ($before_y == $y && $y == $after_y))} {
+      lappend outline [list $x $y]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach point $outline {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  foreach box $rectangles {
+    lappend xs [lindex $box 0] [lindex $box 2]
+    lappend ys [lindex $box 1] [lindex $box 3]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x0 [lindex $xs [expr {$i - 1}]]
+    set x1 [lindex $xs $i]
+    set x [expr {($x0 + $x1) / 2.0}]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set y0 [lindex $ys [expr {$j - 1}]]
+      set y1 [lindex $ys $j]
+      set y [expr {($y0 + $y1) / 2.0}]
+      set inside 0
+      foreach from $outline to [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+        lassign $from ax ay
+        lassign $to bx by
+        if {$ax == $bx && $ax > $x && ($ay > $y) != ($by > $y)} {
+          set inside [expr {!$inside}]
+        }
+      }
+      foreach box $rectangles {
+        if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside} {
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+      }
+    }
+  }
+  return [expr {$area / $dbu / $dbu}]
+}
+
 # Utilization
-judge utilization/start [expr {abs($core_utilization - $utilization_start) < 0.005}] "floorplan utilization setting $core_utilization, the target is $utilization_start"
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set used 0.0
+set cell_area 0.0
+set macro_area 0.0
+set lane_area 0.0
+set obstacles {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
-    continue
-  }
   set box [$inst getBBox]
-  set used [expr {$used + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$master getName] eq "are_lane"} {
+      set lane_area [expr {$lane_area + $area}]
+    } else {
+      set macro_area [expr {$macro_area + $area}]
+    }
+  } elseif {!([string match FILL* [$master getName]] || [string match DECAP* [$master getName]] ||
+              [$master getType] eq "CORE_SPACER")} {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-set utilization [expr {$used / $core_area}]
-judge utilization/placed [expr {$utilization <= $utilization_most}] "cells, taps and macros fill [format %.1f [expr {100 * $utilization}]]% of the core, at most [expr {round(100 * $utilization_most)}]%"
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core_area [open_area [$block getCoreAreaPolygon] {}]
+if {$level eq "are_lane"} {
+  judge utilization/start [expr {abs($core_utilization - $utilization_start) < 0.005}] "floorplan utilization setting $core_utilization, the target is $utilization_start"
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  set text "cells [format %.0f $cell_area] um2 and macros [format %.0f $macro_area] um2 fill [format %.1f [expr {100 * $utilization}]]% of the core ([format %.0f $core_area] um2)"
+  set name utilization/partition
+} else {
+  set free_area [open_area [$block getCoreAreaPolygon] $obstacles]
+  set utilization [expr {$cell_area / $free_area}]
+  set die_free [expr {[open_area [$block getDieAreaPolygon] {}] - $lane_area}]
+  set text "standard cells [format %.0f $cell_area] um2 fill [format %.1f [expr {100 * $utilization}]]% of the free area ([format %.0f $free_area] um2: core [format %.0f $core_area] less lanes, macros and blockages); with macros over the die less the lanes [format %.1f [expr {100 * ($cell_area + $macro_area) / $die_free}]]%"
+  set name utilization/free_area
+}
+judge $name [expr {$utilization >= $utilization_start - 0.005 && $utilization <= $utilization_most}] \
+  "$text; from [expr {round(100 * $utilization_start)}]% at the start to at most [expr {round(100 * $utilization_most)}]%"
+puts "check: figure utilization [format %.4f $utilization]"
 
-# Pin sides and layers
-set misplaced {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set rule {}
-  foreach candidate $pin_rules {
-    if {[string match [lindex $candidate 0] $name]} {
-      set rule $candidate
-      break
+# Channels between partitions and macros
+# A channel is the gap between two blocks that face each other over a common span with no block between them.
+if {[info exists channel_most]} {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
     }
   }
-  set side [lindex $rule 1]
-  set layers [lindex $rule 2]
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      switch $side {
-        south {set on_edge [expr {[$box yMin] == $die_ymin}]}
-        north {set on_edge [expr {[$box yMax] == $die_ymax}]}
-        west {set on_edge [expr {[$box xMin] == $die_xmin}]}
-        east {set on_edge [expr {[$box xMax] == $die_xmax}]}
+  set channels {}
+  foreach first $blocks {
+    set a [$first getBBox]
+    foreach second $blocks {
+      set b [$second getBBox]
+      if {$first eq $second} {
+        continue
       }
-      if {!$on_edge || [lsearch -exact $layers $layer] < 0} {
-        lappend misplaced "$name ($layer)"
+      set gap ""
+      if {[$b xMin] >= [$a xMax] && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])} {
+        set gap [expr {[$b xMin] - [$a xMax]}]
+        set span [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+      } elseif {[$b yMin] >= [$a yMax] && min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])} {
+        set gap [expr {[$b yMin] - [$a yMax]}]
+        set span [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]
+      }
+      if {$gap eq "" || $gap == 0} {
+        continue
+      }
+      set between 0
+      foreach other $blocks {
+        set c [$other getBBox]
+        if {$other ne $first && $other ne $second && [$c xMin] < [lindex $span 2] && [$c xMax] > [lindex $span 0] &&
+            [$c yMin] < [lindex $span 3] && [$c yMax] > [lindex $span 1]} {
+          set between 1
+          break
+        }
+      }
+      if {!$between} {
+        lappend channels [list [expr {double($gap) / $dbu}] [$first getName] [$second getName]]
       }
     }
+  }
+  set wide {}
+  foreach channel [lsort -real -decreasing -index 0 $channels] {
+    lassign $channel width from to
+    puts [format "check: channel %.2f um between %s and %s" $width $from $to]
+    if {$width > $channel_most} {
+      lappend wide [format "%s to %s %.2f um" $from $to $width]
+    }
+  }
+  set widest [expr {[llength $channels] ? [lindex [lsort -real -decreasing -index 0 $channels] 0 0] : 0}]
+  judge channels/partitions [expr {[llength $channels] > 0 && [llength $wide] == 0}] \
+    "[llength $channels] channels, widest [format %.2f $widest] um (at most $channel_most) [lrange $wide 0 3]"
+}
+
+# Pin edges and layers by port group
+proc on_edge {box side} {
+  global die_xmin die_ymin die_xmax die_ymax
+  switch $side {
+    south {return [expr {[$box yMin] == $die_ymin}]}
+    north {return [expr {[$box yMax] == $die_ymax}]}
+    west {return [expr {[$box xMin] == $die_xmin}]}
+    east {return [expr {[$box xMax] == $die_xmax}]}
   }
 }
-judge pins/sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 4]"
+set grouped {}
+foreach group $pin_groups {
+  lassign $group group_name patterns side layers
+  set count 0
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || [lsearch -exact $grouped $name] >= 0} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    lappend grouped $name
+    incr count
+    set boxes 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr boxes
+        set layer [[$box getTechLayer] getName]
+        if {![on_edge $box $side] || [lsearch -exact $layers $layer] < 0} {
+          lappend misplaced "$name ($layer)"
+        }
+      }
+    }
+    if {!$boxes} {
+      lappend misplaced "$name (unplaced)"
+    }
+  }
+  judge pins/sides/$group_name [expr {$count > 0 && [llength $misplaced] == 0}] \
+    "$count pins on the $side edge on [join $layers { or }], [llength $misplaced] off it [lrange $misplaced 0 4]"
+}
+set ungrouped {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [lsearch -exact $grouped [$bterm getName]] < 0} {
+    lappend ungrouped [$bterm getName]
+  }
+}
+judge pins/groups [expr {[llength $ungrouped] == 0}] "[llength $ungrouped] signal ports in no port group [lrange $ungrouped 0 4]"
+
+# Clock and reset pins at the inner corner
+# The corner is where the west strip meets the south strip, at the west edge of u_lane1.
+if {[info exists corner_distance]} {
+  set corner_lane [$block findInst u_lane1]
+  set far {}
+  foreach name {clk rst_n} {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - [[$corner_lane getBBox] xMin]) / $dbu}]
+      if {$distance > $corner_distance} {
+        lappend far [format "%s %.1f um" $name $distance]
+      }
+    }
+  }
+  judge pins/corner [expr {[llength $far] == 0}] "clk and rst_n within $corner_distance um of the west edge of u_lane1 [join $far {, }]"
+}
 
 # Macros on their edge, in mirrored pairs, inside the die
 set macros {}
@@ -167,14 +439,22 @@ foreach rule $macro_rules {
 
 # Pin edges of each macro pair face each other
 # A macro's pins lie on its left edge in R0 and on its right edge in MY; each must face its nearest macro neighbour.
-set facing_errors {}
+# The top's lanes are partitions with their pins on the south edge, so only the macros of the rules pair up.
+set rule_masters [lmap rule $macro_rules {lindex $rule 0}]
+set paired {}
 foreach inst $macros {
+  if {[[$inst getMaster] getName] in $rule_masters} {
+    lappend paired $inst
+  }
+}
+set facing_errors {}
+foreach inst $paired {
   set box [$inst getBBox]
   set orient [$inst getOrient]
   set pin_x [expr {$orient eq "MY" ? [$box xMax] : [$box xMin]}]
   set nearest {}
   set gap 1e12
-  foreach other $macros {
+  foreach other $paired {
     if {$other eq $inst} {
       continue
     }
@@ -220,23 +500,32 @@ foreach inst [$block getInsts] {
 }
 judge keepouts/macros [expr {$intruders == 0}] "$intruders standard cells inside a macro's [format %.2f $row_halo] um keep-out"
 
-# SLVT share
+# SLVT share by count and by area
 set slvt 0
 set cells 0
+set slvt_area 0.0
+set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr cells
+  set logic_area [expr {$logic_area + $area}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
+    set slvt_area [expr {$slvt_area + $area}]
   }
 }
 set share [expr {$cells ? double($slvt) / $cells : 0.0}]
-judge cells/slvt [expr {$cells > 0 && $share <= 0.35}] "$slvt of $cells cells are SLVT ([format %.1f [expr {100 * $share}]]%, at most 35%)"
+set area_share [expr {$logic_area > 0 ? $slvt_area / $logic_area : 0.0}]
+judge cells/slvt [expr {$cells > 0 && $share <= $slvt_most}] "$slvt of $cells cells are SLVT ([format %.1f [expr {100 * $share}]]%, at most [expr {round(100 * $slvt_most)}]%)"
+judge cells/slvt_area [expr {$cells > 0 && $area_share <= $slvt_most}] "SLVT cells take [format %.1f $slvt_area] of [format %.1f $logic_area] um2 ([format %.1f [expr {100 * $area_share}]]%, at most [expr {round(100 * $slvt_most)}]%)"
+puts "check: figure slvt $cells $slvt [format %.3f $logic_area] [format %.3f $slvt_area]"
 
 # Scan flops
+# Clock gates are sequential cells but no flops, and the synchronizers' flops stay off the chains.
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -246,7 +535,7 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFH* [$master getName]]} {
     lappend scan_flops $inst
-  } elseif {![string match *first_stage* [$inst getName]] && ![string match *second_stage* [$inst getName]]} {
+  } elseif {![string match ICG* [$master getName]] && ![regexp $synchronizer_pattern [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
