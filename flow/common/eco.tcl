@@ -64,10 +64,29 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
   remove_fillers
   set before [net_pins $block]
   global_route -start_incremental
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+  # Legalize with the unchanged cells locked, so only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Clear the wires of every net whose pins changed or moved
@@ -84,8 +103,34 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
   }
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/6_congestion.rpt
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  check_antennas -report_file $reports/6_antennas.log
+
+  # Route the changed nets
+  # The router can stop on a pin without access point (DRT-1231) of a net that was not touched. Routed again from
+  # the guides with every signal wire cleared, it finishes.
+  if {[catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: detailed route stopped on a pin without access point; routing every signal net again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
+
+  # Repair antennas that the new wires break
+  set antenna_round 0
+  while {[check_antennas -report_file $reports/6_antennas.log] > 0 && $antenna_round < $antenna_iterations} {
+    repair_antennas
+    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    incr antenna_round
+  }
   if {![design_is_routed]} {
     error "eco: some nets are not routed"
   }

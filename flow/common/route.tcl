@@ -22,7 +22,7 @@ global_route -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route before repair"
 repair_design
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # Legalize the repairs and route their nets
@@ -38,8 +38,16 @@ report_corners "global route"
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $reports/5_maze.log \
   -droute_end_iter $route_iterations -verbose 1
 
-# Check antennas and opens
-check_antennas -report_file $reports/5_antennas.log
+# Repair antennas and route the repairs again
+# Each round costs another detailed route.
+set antenna_round 0
+while {[check_antennas -report_file $reports/5_antennas.log] > 0 && $antenna_round < $antenna_iterations} {
+  repair_antennas
+  detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  incr antenna_round
+}
+
+# Check opens
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
