@@ -45,5 +45,22 @@ floorplan-check-top:
 test:
 	scripts/ci_test.sh
 
+# Full sign-off from a clean checkout
+# The lane is built to GDS and its views, which the top's stages then read, and the top to GDS; both ECO stages run on
+# the way. Both sign-off runs and every own check run even after a failure, and the target fails at the end if any did.
+SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top check-scan check-scan-selftest check-poweroff \
+  check-poweroff-selftest check-mbist-netlist check-xreset
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-views
+	$(MAKE) top-final TOP_LANE_VIEWS=$(LANE_VIEWS)
+	status=0; \
+	$(SIGNOFF) run signoff/are_lane.toml -j $(JOBS) --out build/signoff/are_lane || status=1; \
+	$(SIGNOFF) run signoff/are_top.toml -j $(JOBS) --out build/signoff/are_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf build/*

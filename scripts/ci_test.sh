@@ -42,7 +42,11 @@ step lane-place make lane-place
 step lane-early signoff_step build/ci/lane_early.log signoff/are_lane.toml -j "$JOBS" --early build/lane/3_place.odb --out build/signoff/ci_lane_early
 step top-synth make top-synth
 step lane-views make top-lane-views
-step top-early signoff_step build/ci/top_early.log signoff/are_top.toml -j "$JOBS" --early build/top/synth.v --out build/signoff/ci_top_early
+# the top reads the lane flow's final views where they exist, else those of the placed lane
+lane_views=build/lane/views
+[ -f "$lane_views/are_lane.lef" ] || lane_views=build/top/lane_views
+step top-early signoff_step build/ci/top_early.log signoff/are_top.toml -j "$JOBS" --early build/top/synth.v \
+  -D lane_views="$lane_views" --out build/signoff/ci_top_early
 step floorplan-check make floorplan-check
 
 echo "failed steps: ${failures[*]:-none}"

@@ -1,9 +1,16 @@
 include = "signoff/are_top.limits.toml"
 design = "design.json"
 
+# Lane views
+# The lane flow writes them beside its GDS. CI builds the lane only through placement, so its early run of the top
+# sets lane_views to the views written from the placed lane (build/top/lane_views).
+[vars]
+lane_views = "build/lane/views"
+
 [files]
 synth = "build/top/synth.v"
-odb = "build/top/3_place.odb"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
 
 # Modes
 # The SDC takes the mode from SIGNOFF_MODE; its drivers stay in, since no timing view of the top is written here.
@@ -33,11 +40,13 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
 # Lane partition, hardened
-# Its abstract and timing models are written from the placed lane until the lane flow writes its own.
+# Its layout is the lane flow's GDS, which the lane's own sign-off run checks with DRC and LVS.
 [[macro]]
 name = "are_lane"
-lef = "build/top/lane_views/are_lane.lef"
-lib = { slow = "build/top/lane_views/are_lane_slow.lib", typical = "build/top/lane_views/are_lane_typical.lib", fast = "build/top/lane_views/are_lane_fast.lib" }
+lef = "$lane_views/are_lane.lef"
+lib = { slow = "$lane_views/are_lane_slow.lib", typical = "$lane_views/are_lane_typical.lib", fast = "$lane_views/are_lane_fast.lib" }
+gds = "build/lane/final.gds"
+report = "build/signoff/are_lane/report.json"
 
 # Scan is stitched by the flow
 [[inserted]]
