@@ -1,0 +1,56 @@
+# Deliberately damaged databases for the targets check's self-test
+# Lane: one signal wire on M7 and every cell that has an SLVT twin swapped to it.
+# Top: u_lane1 moved 10.8 um south, which widens its channel to u_lane0, and amax_tx_valid moved to the west edge.
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+
+if {$::env(CHECK_LEVEL) eq "are_lane"} {
+  # Route one net on M7 above the lane's top layer
+  set net [odb::dbNet_create $block damage_high_wire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer M7] ROUTED
+  $encoder addPoint [expr {[$die xMin] + 10000}] [expr {[$die yMin] + 10000}]
+  $encoder addPoint [expr {[$die xMin] + 10000}] [expr {[$die yMin] + 20000}]
+  $encoder end
+  puts "damage: routed [$net getName] on M7"
+
+  # Swap every cell that has an SLVT twin
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+      set twin [[ord::get_db] findMaster ${stem}SL]
+      if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        incr swapped
+      }
+    }
+  }
+  puts "damage: swapped $swapped cells to SLVT"
+} else {
+  # Move u_lane1 south
+  set lane [$block findInst u_lane1]
+  $lane setPlacementStatus PLACED
+  $lane setLocation [[$lane getBBox] xMin] [expr {[[$lane getBBox] yMin] - 10800}]
+  $lane setPlacementStatus FIRM
+  puts "damage: moved u_lane1 10.8 um south"
+
+  # Move one amax pin to the west edge
+  set bterm [$block findBTerm amax_tx_valid]
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box getDX]
+    set height [$box getDY]
+    set y [expr {([$die yMin] + [$die yMax]) / 2}]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer [$die xMin] $y [expr {[$die xMin] + $height}] [expr {$y + $width}]
+    puts "damage: moved amax_tx_valid to the west edge"
+  }
+}
+
+write_db $::env(CHECK_DAMAGED)
