@@ -150,6 +150,8 @@ if {$spef eq "" && $trial} {
 }
 
 # Read the constraints with the clock tree built
+# The SDC's port budgets count from the mean clock arrival over the registers that the session holds. Flat, that takes
+# in the lanes' registers, which the top's own timing, with the lanes as macros, leaves out.
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   fail "read: constraints $::env(FLAT_SDC) in mode $mode: $message"
@@ -257,20 +259,25 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $out_dir/hold.rpt
 
-# List every endpoint with negative slack
+# List every endpoint with negative slack, worst first
 set counts {}
 set handle [open $out_dir/violations.txt w]
 foreach side {max min} check {setup hold} {
   set ends [find_timing_paths -path_delay $side -slack_max -1e-15 -group_path_count 100000 -endpoint_path_count 1]
   dict set counts $check [llength $ends]
+  set rows {}
   foreach end $ends {
-    set line "$check [picoseconds [$end slack]] [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
-    puts $handle $line
+    lappend rows [list [picoseconds [$end slack]] [get_full_name [get_property $end startpoint]] \
+                    [get_full_name [get_property $end endpoint]]]
   }
-  if {[llength $ends]} {
-    fail "slack: [llength $ends] $check endpoints with negative slack, worst first in $out_dir/violations.txt"
-    foreach end [lrange $ends 0 9] {
-      puts "flat:   $check [picoseconds [$end slack]] ps at [get_full_name [get_property $end endpoint]]"
+  set rows [lsort -real -index 0 $rows]
+  foreach row $rows {
+    puts $handle "$check [lindex $row 0] [lindex $row 1] -> [lindex $row 2]"
+  }
+  if {[llength $rows]} {
+    fail "slack: [llength $rows] $check endpoints with negative slack, worst first in $out_dir/violations.txt"
+    foreach row [lrange $rows 0 9] {
+      puts "flat:   $check [lindex $row 0] ps at [lindex $row 2]"
     }
   }
 }
