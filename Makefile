@@ -15,6 +15,7 @@ all: test
 
 # own netlist simulations
 -include scripts/sim/sim.mk
+-include scripts/checks.mk
 
 # reference model self-check
 model-check:
