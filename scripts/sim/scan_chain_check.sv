@@ -1,11 +1,12 @@
 // One scan chain's shift check
 // Inputs change at the falling edge and the output is sampled there too, so the output seen at falling edge n is the
-// bit shifted in at falling edge n - length, inverted when the chain has an odd number of inversions.
+// bit shifted in at falling edge n - length, inverted when the chain has an odd number of inversions. One pass shifts
+// a pattern of length + padding bits in and out: the chain's first contents come out first, unknown in four states
+// and arbitrary in two, so the length is measured as the one offset at which the whole pattern comes out intact.
 module scan_chain_check #(
   parameter int INDEX = 0
 ) (
   input  logic clk,
-  input  logic start,
   input  int   expected_length,
   input  int   expected_inversions,
   input  int   padding,
@@ -15,98 +16,105 @@ module scan_chain_check #(
   output int   errors
 );
 
-  localparam int HISTORY = 16384;
+  localparam int HISTORY = 32768;
+  localparam int HEADER = 64;
 
-  logic history [HISTORY];
-  int   sent;
+  logic sent [HISTORY];
+  logic seen [HISTORY];
+  int   count;
+  int   pattern;
+  int   total;
   int   measured;
-  logic parity;
-  int   phase;
-  int   span;
+  int   parity;
   int   checked;
+  int   mismatches;
+  logic noise;
 
   initial begin
     scan_in = 1'b0;
     done = 1'b0;
     errors = 0;
-    sent = 0;
-    phase = 0;
+    count = 0;
     measured = -1;
-    checked = 0;
+    parity = -1;
   end
 
-  // Next input bit of each phase: flush, marker, then alternating and random patterns and a flush behind them
-  function automatic logic next_bit(input int phase_now, input int count, input int span_now);
-    if (phase_now == 1)
-      return count == 0;
-    if (phase_now == 2 && count < span_now / 2)
-      return count[0];
-    if (phase_now == 2 && count < span_now)
-      return 1'($urandom);
-    return 1'b0;
+  // Pattern bit k: a random header, alternating bits, pairs, then random bits
+  function automatic logic pattern_bit(input int index, input logic random_bit);
+    int body;
+    body = index - HEADER;
+    if (index < HEADER)
+      return random_bit;
+    if (body < pattern / 4)
+      return body[0];
+    if (body < pattern / 2)
+      return body[1];
+    return random_bit;
   endfunction
 
-  int count;
+  // Bits that match with the pattern taken at an offset and an inversion, stopping at the first mismatch
+  function automatic int match_length(input int offset, input logic invert);
+    int index;
+    for (index = 0; index < pattern && offset + index < total; index++)
+      if ((seen[offset + index] ^ invert) !== sent[index])
+        return index;
+    return index;
+  endfunction
+
+  // Find the offset that carries the whole pattern, then check it against the netlist
+  task automatic finish();
+    for (int offset = 1; offset + pattern <= total && measured < 0; offset++)
+      for (int invert = 0; invert < 2; invert++)
+        if (measured < 0 && match_length(offset, 1'(invert)) == pattern) begin
+          measured = offset;
+          parity = invert;
+        end
+    if (measured < 0) begin
+      mismatches = pattern - match_length(expected_length, 1'(expected_inversions % 2));
+      $display("scan chain %0d FAIL: no offset carries the %0d-bit pattern (at the netlist's length %0d, the first %0d bits match)",
+               INDEX, pattern, expected_length, pattern - mismatches);
+      errors++;
+    end else begin
+      checked = pattern;
+      $display("scan chain %0d: %0d flops measured (netlist %0d), output inverted %0d (netlist %0d), %0d pattern bits intact",
+               INDEX, measured, expected_length, parity, expected_inversions % 2, checked);
+      if (measured != expected_length || parity != expected_inversions % 2) begin
+        $display("scan chain %0d FAIL: length or inversion differs from the netlist", INDEX);
+        errors++;
+      end
+    end
+    done = 1'b1;
+  endtask
 
   always @(negedge clk) begin
-    if (start && !done) begin
-      span = expected_length + padding;
-
-      // flush with zeros, then read the inversion parity
-      if (phase == 0) begin
-        if (count == span) begin
-          parity = scan_out;
-          phase = 1;
-          count = 0;
-        end
-      end else if (phase == 1) begin
-
-        // marker: the one comes out after the chain's length
-        if (count > 0 && scan_out !== parity && measured < 0)
-          measured = count;
-        if (count == span) begin
-          $display("scan chain %0d: %0d flops measured (netlist %0d), output inverted %0d (netlist %0d)", INDEX,
-                   measured, expected_length, parity, expected_inversions % 2);
-          if (measured != expected_length || parity != expected_inversions[0]) begin
-            $display("scan chain %0d FAIL: length or inversion differs from the netlist", INDEX);
-            errors++;
-          end
-          phase = 2;
-          count = 0;
-          sent = 0;
-        end
-      end else begin
-
-        // patterns: each bit must come out intact after the measured length
-        if (measured > 0 && sent >= measured) begin
-          checked++;
-          if ((scan_out ^ parity) !== history[(sent - measured) % HISTORY]) begin
-            errors++;
-            if (errors <= 5)
-              $display("scan chain %0d FAIL: pattern bit %0d came out %b", INDEX, sent - measured, scan_out);
-          end
-        end
-        if (count == span + (measured > 0 ? measured : 0)) begin
-          $display("scan chain %0d: %0d bits of alternating and random patterns checked, %0d errors", INDEX,
-                   checked, errors);
-          if (measured <= 0 || checked == 0)
-            errors++;
+    if (!done) begin
+      if (count == 0) begin
+        pattern = expected_length + padding;
+        total = 2 * expected_length + 2 * padding;
+        if (expected_length <= 0) begin
+          $display("scan chain %0d FAIL: no length traced in the netlist", INDEX);
+          errors++;
+          done = 1'b1;
+        end else if (total > HISTORY) begin
+          $display("scan chain %0d FAIL: %0d shift cycles exceed the bench's history of %0d", INDEX, total, HISTORY);
+          errors++;
           done = 1'b1;
         end
       end
 
-      // drive the next bit
+      // sample the output, then drive the next bit
       if (!done) begin
-        scan_in = next_bit(phase, count, span);
-        if (phase >= 2) begin
-          history[sent % HISTORY] = scan_in;
-          sent++;
+        seen[count] = scan_out;
+        if (count == total - 1) begin
+          finish();
+        end else begin
+          noise = 1'($urandom);
+          scan_in = count < pattern ? pattern_bit(count, noise) : noise;
+          sent[count] = scan_in;
+          count++;
         end
-        count++;
       end
     end
   end
-
-  initial count = 0;
 
 endmodule

@@ -49,7 +49,6 @@ module scan_lane_tb;
 
   scan_chain_check #(.INDEX(0)) u_check (
     .clk                 (clk),
-    .start               (1'b1),
     .expected_length     (length),
     .expected_inversions (inversions),
     .padding             (64),

@@ -78,7 +78,6 @@ module scan_top_tb;
   for (genvar index = 0; index < 7; index++) begin : g_chain
     scan_chain_check #(.INDEX(index)) u_check (
       .clk                 (clk),
-      .start               (1'b1),
       .expected_length     (length[index]),
       .expected_inversions (inversions[index]),
       .padding             (64),
@@ -93,6 +92,17 @@ module scan_top_tb;
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
+  end
+
+  // Progress every 2,000 shift cycles
+  int cycle;
+
+  initial cycle = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle % 2000 == 0)
+      $display("scan top: %0d shift cycles, %0d of 7 chains done", cycle, $countones(done));
   end
 
   initial begin
