@@ -16,22 +16,36 @@ for variant in $variants; do
     echo "check-xreset $variant: RTL elaborated by yosys-slang (build/sim/rtl/top_rtl.v)"
   else
     sources="build/sim/top.v build/sim/lane.v $CELL_MODELS"
-    echo "check-xreset $variant: netlists build/sim/top.v and build/sim/lane.v"
+    netlist_sources "check-xreset $variant" || { failed=1; continue; }
   fi
 
   # compile and run
-  if ! iverilog_filtered "$run/compile.log" -g2012 -o "$run/xreset.vvp" -s xreset_tb scripts/sim/xreset_tb.sv \
-    $sources $MACRO_MODELS; then
+  # the netlist run records each flop's unknown state for the trace
+  trace=""
+  if [ "$variant" = netlist ]; then
+    python3 scripts/sim/netlist_info.py watch build/sim/lane.v build/sim/top.v "$run" xreset_tb.dut xreset_tb.clk \
+      || { failed=1; continue; }
+    trace="-s unknown_trace scripts/sim/unknown_trace.sv"
+  fi
+  if ! iverilog_filtered "$run/compile.log" -g2012 -o "$run/xreset.vvp" -I "$run" -s xreset_tb $trace \
+    scripts/sim/xreset_tb.sv $sources $MACRO_MODELS; then
     echo "check-xreset $variant: compilation failed"
     failed=1
     continue
   fi
-  stdbuf -oL vvp -n "$run/xreset.vvp" | tee "$run/run.log"
+  (cd "$run" && stdbuf -oL vvp -n xreset.vvp) | tee "$run/run.log"
   if grep -q "^xreset PASS" "$run/run.log"; then
     echo "check-xreset $variant: passed"
   else
     echo "check-xreset $variant: failed"
     failed=1
+  fi
+
+  # unknown outputs traced to their source flops, the noted scan_out bits too
+  targets=$(sed -nE 's/^xreset (FAIL|NOTE) cycle ([0-9]+): (\S+) is .*/\3@\2/p' "$run/run.log")
+  if [ -n "$trace" ] && [ -n "$targets" ]; then
+    python3 scripts/sim/netlist_info.py trace build/sim/lane.v build/sim/top.v "$run/unknown_trace.txt" $targets \
+      | sed "s/^/check-xreset $variant: /"
   fi
 done
 

@@ -125,6 +125,16 @@ module mbist_netlist_tb;
     while (mbist_done !== 1'b1 && waited < 20000) begin
       @(posedge clk);
       waited++;
+      if ($isunknown(mbist_fail)) begin
+        $display("MBIST FAIL cycle %0d: mbist_fail is %b", cycle, mbist_fail);
+        errors++;
+        break;
+      end
+      if ($isunknown(mbist_done)) begin
+        $display("MBIST FAIL cycle %0d: mbist_done is %b", cycle, mbist_done);
+        errors++;
+        break;
+      end
       if (mbist_fail === 1'b1 && !expect_fail) begin
         $display("MBIST FAIL cycle %0d: algorithm %0d raised mbist_fail", cycle, algorithm);
         errors++;

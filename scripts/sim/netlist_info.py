@@ -203,12 +203,208 @@ def includes(lane_path, top_path, folder, root):
           f"{len(always_on)} always-on flop bits, {len(clamp_cells)} clamp cells")
 
 
+MACRO_OUTPUTS = ("rdata_out",)
+FLOP_INPUTS = ("D", "SI", "SE", "CLK")
+
+
+class Flat:
+    """The top with its lane instances opened: nets named lane/net inside a lane, net alone in the top."""
+
+    def __init__(self, lane_path, top_path):
+        self.lane = Netlist(lane_path)
+        self.top = Netlist(top_path)
+        self.lanes = {name: connections for master, name, connections in self.top.instances if master == "are_lane"}
+        for netlist in (self.lane, self.top):
+            for master, name, connections in netlist.instances:
+                if master.startswith("fake"):
+                    for pin in MACRO_OUTPUTS:
+                        for index, net in enumerate(reversed(connections.get(pin, []))):
+                            netlist.drivers[net] = (master, name, pin, index)
+
+    def port_net(self, lane, port, index):
+        width = self.lane.ports.get(port, ("input", None, None))[1]
+        return f"{port}[{index}]" if width is not None else port
+
+    def source(self, net):
+        """The element that drives a net: (kind, name, inputs), kind flop, macro, port or cell."""
+        lane, _, local = net.rpartition("/")
+        netlist = self.lane if lane else self.top
+        local, found = netlist.driver(local)
+        if found is None:
+            if lane:
+                port, _, bit = local.strip().partition("[")
+                pins = self.lanes[lane].get(port)
+                if pins:
+                    index = int(bit.rstrip("]")) if bit else 0
+                    return self.source(list(reversed(pins))[index])
+            return ("port", f"{lane + '/' if lane else ''}{local.strip()}", [])
+        master, name, pin, index = found
+        prefix = f"{lane}/" if lane else ""
+        connections = netlist.by_name[name]
+        if master == "are_lane":
+            return self.source(f"{name}/{self.port_net(name, pin, index)}")
+        if master.startswith(FLOP_MASTERS[:3]):
+            inputs = [prefix + connections[pin_name][0] for pin_name in FLOP_INPUTS if pin_name in connections]
+            return ("flop", prefix + name, inputs)
+        if master.startswith("fake"):
+            return ("macro", f"{prefix}{name} {pin}[{index}]", [])
+        inputs = [prefix + nets[0] for pin_name, nets in connections.items()
+                  if pin_name not in ("Y", "QN", "Q", "GCLK", "H", "L") and nets and not nets[0].startswith(("1'b", "1'h"))]
+        return ("cell", prefix + name, inputs)
+
+    def cone(self, nets, limit=20000):
+        """State elements and ports in the combinational fan-in of the nets."""
+        found = {}
+        seen = set()
+        stack = list(nets)
+        while stack and len(seen) < limit:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            kind, name, inputs = self.source(net)
+            if kind == "cell":
+                stack.extend(inputs)
+            else:
+                found[name] = (kind, inputs)
+        return found
+
+
+def watch(lane_path, top_path, folder, root, clock):
+    """Bench include that records when each flop and macro output bit is first known and first unknown again."""
+    flat = Flat(lane_path, top_path)
+    entries = []
+    for netlist, lanes in ((flat.top, [""]), (flat.lane, list(flat.lanes))):
+        for lane in lanes:
+            path = f"{root}.{hier(lane) + '.' if lane else ''}"
+            prefix = f"{lane}/" if lane else ""
+            for master, name, connections in netlist.instances:
+                if master.startswith(FLOP_MASTERS[:3]):
+                    entries.append((f"{path}{hier(name)}.QN", prefix + name))
+                elif master.startswith("fake"):
+                    for index in range(len(connections.get("rdata_out", []))):
+                        entries.append((f"{path}{hier(name)}.rdata_out[{index}]", f"{prefix}{name} rdata_out[{index}]"))
+    with open(f"{folder}/unknown_watch_size.svh", "w") as handle:
+        handle.write(f"localparam int WATCHED = {len(entries)};\n")
+    with open(f"{folder}/unknown_watch.svh", "w") as handle:
+        handle.write(f"always @(posedge {clock}) cycle++;\n")
+        handle.write("initial begin\n")
+        for index, (_, name) in enumerate(entries):
+            handle.write(f"  watched_name[{index}] = {json.dumps(name)};\n")
+        handle.write("end\n")
+        for index, (path, _) in enumerate(entries):
+            handle.write(f"always @({path}) note({index}, {path});\n")
+    print(f"watch: {len(entries)} flop and macro output bits recorded")
+
+
+def register(name):
+    """RTL register of a netlist flop: the name without its bit and cell suffix."""
+    name = re.sub(r"\$_\w+_$", "", name.replace("\\", "").strip())
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def trace(lane_path, top_path, record_path, targets):
+    """Walk back from unknown outputs or flops to the state that was never known after reset."""
+    flat = Flat(lane_path, top_path)
+    status = {}
+    with open(record_path) as handle:
+        for line in handle:
+            name, known, unknown = line.rstrip("\n").rsplit(" ", 2)
+            status[name] = (int(known), int(unknown))
+
+    def unknown_at(name, cycle):
+        known, unknown = status.get(name, (0, -1))
+        return known < 0 or known > cycle or 0 <= unknown <= cycle
+
+    def since(name):
+        known, unknown = status.get(name, (0, -1))
+        return -1 if known < 0 else unknown
+
+    def describe(name):
+        known, unknown = status.get(name, (0, -1))
+        if known < 0:
+            return f"{name} (register {register(name)}): never known"
+        if unknown >= 0:
+            return f"{name} (register {register(name)}): known from cycle {known}, unknown from cycle {unknown}"
+        return f"{name} (register {register(name)}): known from cycle {known}"
+
+    # targets: PORT@CYCLE, or the earliest flops that went unknown after being known
+    went = sorted((unknown, name) for name, (known, unknown) in status.items() if known >= 0 and unknown >= 0)
+    never = {}
+    for name, (known, _) in status.items():
+        if known < 0:
+            never.setdefault(register(name), []).append(name)
+    print(f"trace: {sum(len(names) for names in never.values())} bits never known, in {len(never)} registers"
+          f" (the largest 12):")
+    for name, names in sorted(never.items(), key=lambda item: -len(item[1]))[:12]:
+        print(f"trace:   {name}: {len(names)} bits")
+    print(f"trace: {len(went)} bits went unknown after being known; the first: "
+          + ", ".join(f"{name} at {unknown}" for unknown, name in went[:5]))
+    if not targets:
+        targets = [f"{name}@{unknown}" for unknown, name in went[:3]]
+    for target in targets:
+        net, _, cycle = target.rpartition("@")
+        cycle = int(cycle)
+        print(f"trace: from {net} unknown at cycle {cycle}")
+        element = net if net in status else None
+        inputs = [net]
+        visited = set()
+        for _ in range(40):
+            if element is not None:
+                if element in visited:
+                    print(f"trace:   loop at {element}")
+                    break
+                visited.add(element)
+                inputs = element_inputs(flat, element)
+                if inputs is None:
+                    break
+                cycle -= 1
+            cone = flat.cone(inputs[:3])
+
+            # the scan input counts only where the scan enable is unknown
+            if len(inputs) > 3 and any(kind != "port" and unknown_at(name, cycle) for name, (kind, _) in
+                                       flat.cone(inputs[1:2]).items()):
+                cone.update(flat.cone(inputs[3:]))
+            unknown = [name for name, (kind, _) in cone.items() if kind in ("flop", "macro") and unknown_at(name, cycle)]
+            ports = [name for name, (kind, _) in cone.items() if kind == "port"]
+            if not unknown:
+                print(f"trace:   no unknown flop or macro bit in the cone at cycle {cycle}; ports in it: {ports[:8]}")
+                break
+            unknown.sort(key=lambda name: (since(name), name))
+            groups = {}
+            for name in unknown:
+                groups.setdefault(register(name), []).append(name)
+            print(f"trace:   cycle {cycle}: {len(unknown)} unknown bits in the cone, registers "
+                  + ", ".join(f"{group} ({len(names)})" for group, names in list(groups.items())[:6]))
+            element = unknown[0]
+            print(f"trace:   <- {describe(element)}")
+            if status.get(element, (0, -1))[0] < 0 or cone[element][0] == "macro":
+                break
+
+
+def element_inputs(flat, element):
+    """The input nets of a recorded flop, or None for a macro output bit."""
+    if " rdata_out[" in element:
+        return None
+    lane, _, name = element.rpartition("/")
+    netlist = flat.lane if lane else flat.top
+    connections = netlist.by_name.get(name)
+    if connections is None:
+        return None
+    prefix = f"{lane}/" if lane else ""
+    return [prefix + connections[pin][0] for pin in ("D", "SE", "CLK", "SI") if pin in connections]
+
+
 def main():
     command = sys.argv[1]
     if command == "chains":
         print(json.dumps(chains(*sys.argv[2:4]), indent=1))
     elif command == "includes":
         includes(*sys.argv[2:6])
+    elif command == "watch":
+        watch(*sys.argv[2:7])
+    elif command == "trace":
+        trace(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
     else:
         raise SystemExit(f"unknown command {command}")
 

@@ -6,7 +6,7 @@ module xreset_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam int RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 400;
-  localparam int CONTROLS = 17;
+  localparam int CONTROLS = 10;
 
   logic         clk;
   logic         rst_n;
@@ -84,23 +84,24 @@ module xreset_tb;
   int                  errors;
   logic                checking;
 
+  // scan_out is left out: in functional mode each bit shows its chain's last flop, which the flow may stitch from a
+  // datapath register without reset. Its unknown bits are noted for the trace; check-scan covers it in test mode.
   assign control = {in_ready, out_valid, amax_tx_valid, amax_rx_ready, pready, pslverr, pwr_iso_ack, irq, mbist_done,
-                    mbist_fail, scan_out};
+                    mbist_fail};
 
   // Control output names, most significant first
   function automatic string control_name(input int index);
     case (index)
-      16: return "in_ready";
-      15: return "out_valid";
-      14: return "amax_tx_valid";
-      13: return "amax_rx_ready";
-      12: return "pready";
-      11: return "pslverr";
-      10: return "pwr_iso_ack";
-      9: return "irq";
-      8: return "mbist_done";
-      7: return "mbist_fail";
-      default: return $sformatf("scan_out[%0d]", index);
+      9: return "in_ready";
+      8: return "out_valid";
+      7: return "amax_tx_valid";
+      6: return "amax_rx_ready";
+      5: return "pready";
+      4: return "pslverr";
+      3: return "pwr_iso_ack";
+      2: return "irq";
+      1: return "mbist_done";
+      default: return "mbist_fail";
     endcase
   endfunction
 
@@ -170,6 +171,21 @@ module xreset_tb;
           if (!reported[index])
             $display("xreset FAIL cycle %0d: %s is %b", cycle, control_name(index), control[index]);
           reported[index] = 1'b1;
+        end
+  end
+
+  // Note each scan_out bit's first unknown cycle
+  logic [6:0] scan_noted;
+
+  initial scan_noted = '0;
+
+  always @(negedge clk) begin
+    if (checking)
+      for (int index = 0; index < 7; index++)
+        if ($isunknown(scan_out[index]) && !scan_noted[index]) begin
+          $display("xreset NOTE cycle %0d: scan_out[%0d] is %b (not checked in functional mode)", cycle, index,
+                   scan_out[index]);
+          scan_noted[index] = 1'b1;
         end
   end
 
