@@ -25,11 +25,31 @@ def unclamp(text):
     return text.replace(body, f" BUFx2_ASAP7_75t_R {cell.group(1)} (.A({data}), .Y({output}));")
 
 
+def unreset(text, port="pwr_iso_ack"):
+    """Feed the flop behind an output port its own output, so no reset reaches it."""
+    drivers = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+            if pin in ("Y", "QN", "Q"):
+                drivers[net.strip()] = match
+    net = port
+    while True:
+        cell = drivers[net]
+        pins = dict((pin, value.strip()) for pin, value in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(3)))
+        if cell.group(1).startswith(("SDFH", "DFFHQN")):
+            break
+        net = pins["A"]
+    body = cell.group(0)
+    cut = re.sub(r"\.D\([^()]*\)", f".D({pins['QN']})", body)
+    print(f"damage: flop {cell.group(2)} behind {port} fed from its own output")
+    return text.replace(body, cut)
+
+
 def main():
     command, source, target = sys.argv[1:4]
     with open(source) as handle:
         text = handle.read()
-    text = {"cut-chain": cut_chain, "unclamp": unclamp}[command](text)
+    text = {"cut-chain": cut_chain, "unclamp": unclamp, "unreset": unreset}[command](text)
     with open(target, "w") as handle:
         handle.write(text)
 

@@ -370,7 +370,8 @@ def trace(lane_path, top_path, record_path, targets):
             if not unknown:
                 print(f"trace:   no unknown flop or macro bit in the cone at cycle {cycle}; ports in it: {ports[:8]}")
                 break
-            unknown.sort(key=lambda name: (since(name), name))
+            # a bit that went unknown lately set this one off; bits never known were masked before
+            unknown.sort(key=lambda name: (since(name) < 0, -since(name), name))
             groups = {}
             for name in unknown:
                 groups.setdefault(register(name), []).append(name)

@@ -3,7 +3,7 @@
 SIM_BUILD := build/sim
 
 .PHONY: sim-netlists check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
-  check-xreset
+  check-xreset check-xreset-selftest
 
 # Netlists of the newest databases, and the RTL elaborated for Icarus
 # The databases are only read here; each level's flow builds them.
@@ -37,3 +37,7 @@ check-mbist-netlist: sim-netlists
 # Control outputs after reset from an unknown start, on the RTL and the netlists
 check-xreset: sim-netlists
 	scripts/sim/check_xreset.sh rtl netlist
+
+# The same on the netlist with the flop behind pwr_iso_ack fed from its own output, which must fail
+check-xreset-selftest: sim-netlists
+	scripts/sim/expect_fail.sh check-xreset scripts/sim/check_xreset.sh damaged
