@@ -19,7 +19,12 @@ fail() {
   exit 1
 }
 
-echo "check-poweroff $name: top $top, lanes build/sim/lane.v"
+if [ "$top" = build/sim/top.v ]; then
+  netlist_sources "check-poweroff $name" || fail "no netlists"
+else
+  netlist_sources "check-poweroff $name" | grep " lane netlist" || fail "no lane netlist"
+  echo "check-poweroff $name: top $top"
+fi
 
 # vectors from the reference model
 python3 scripts/sim/poweroff_cases.py "$run/rail/tests/cases" || fail "vector generation failed"
@@ -28,9 +33,16 @@ cp -r "$run/rail/tests" "$run/reference/"
 # rail model and always-on lists from the netlists
 python3 scripts/sim/netlist_info.py includes build/sim/lane.v "$top" "$run" are_tb.dut || fail "netlist lists failed"
 
+# on the top's netlist each flop's unknown state is recorded for the trace
+trace=""
+if [ "$top" = build/sim/top.v ]; then
+  python3 scripts/sim/netlist_info.py watch build/sim/lane.v "$top" "$run" are_tb.dut are_tb.clk || fail "watch list failed"
+  trace="-s unknown_trace scripts/sim/unknown_trace.sv"
+fi
+
 # the engine testbench with the monitor beside it
 echo "check-poweroff $name: compiling with Icarus"
-iverilog_filtered "$run/compile.log" -g2012 -o "$run/poweroff.vvp" -I "$run" -s are_tb -s poweroff_monitor \
+iverilog_filtered "$run/compile.log" -g2012 -o "$run/poweroff.vvp" -I "$run" -s are_tb -s poweroff_monitor $trace \
   tb/are_stream_monitor.sv tb/are_tb.sv scripts/sim/poweroff_monitor.sv "$top" build/sim/lane.v \
   $CELL_MODELS $MACRO_MODELS || fail "compilation failed"
 
@@ -51,6 +63,13 @@ comm -23 "$run/rail_events.txt" "$run/reference_events.txt" > "$run/rail_only_ev
 echo "check-poweroff $name: $(wc -l < "$run/rail_events.txt") unknown events with the rail off," \
   "$(wc -l < "$run/reference_events.txt") in the reference, $(wc -l < "$run/rail_only_events.txt") from the rail alone"
 head -n 20 "$run/rail_only_events.txt" | sed "s/^/check-poweroff $name: rail-off unknown: /"
+
+# the first unknown control outputs traced to their source
+if [ -n "$trace" ] && grep -q "^POWEROFF FAIL cycle" "$run/rail/run.log"; then
+  targets=$(sed -nE 's/^POWEROFF FAIL cycle ([0-9]+): control output (\S+) unknown.*/\2@\1/p' "$run/rail/run.log" | head -n 2)
+  python3 scripts/sim/netlist_info.py trace build/sim/lane.v "$top" "$run/rail/unknown_trace.txt" $targets \
+    | sed "s/^/check-poweroff $name: /"
+fi
 
 grep -q "^BENCH PASS" "$run/rail/run.log" || fail "the testbench did not pass"
 grep -q "^POWEROFF PASS" "$run/rail/run.log" || fail "the rail-off check did not pass"
