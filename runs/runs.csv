@@ -6,3 +6,4 @@ are_top_rtl_0a507c0,2026-12-22,are_top,3_place,-633.0,-123389.1,-2.0,,,7372.5,47
 are_top_place_fence,2026-12-22,are_top,repair_design (stopped),,,,,,,,08d4180
 are_top_place_fence_2,2026-12-22,are_top,repair_design (stalled; stopped),,,,,,,,f1108c5
 are_lane_route,2026-12-22,are_lane,6_final,106.5,0.0,13.0,0,0,5227.1,23260,9511871
+are_lane_ir,2026-12-23,are_lane,6_eco (crashed; 5_route extracted),97.0,0.0,12.2,0,0,,,c222efe
