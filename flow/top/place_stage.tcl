@@ -9,135 +9,51 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set block [ord::get_db_block]
 
-# Place globally for wirelength
-global_placement -density $place_density
-
-# Place the egress output stage beside its pins
-# out_ready arrives 530 ps into the cycle and picks the next word of about 300 port registers through one mux level.
-# Placed for wirelength, the head registers and that mux sit beside the FIFO in the south strip, so the buffer tree
-# of out_ready and the mux output both cross the history columns. The port registers, the head registers, their
-# control flops and the select logic in front of them therefore go into the port band beside the egress pins, and
-# the long wire runs from the FIFO to the head registers, which has a whole cycle. The head registers' own input
-# mux stays free, so it sits by the FIFO. The stage is held in place through timing-driven placement and then
-# legalized with the rest.
-set egress_stage_pattern {^u_egress\.(out_word|out_valid|head_word|head_count|head_read|head_write)\M}
-set egress_select_roots {^u_egress\.(out_word|out_valid|head_count|head_read|head_write)\M}
-
+# Stream ports at their pins
+# The stream ports on the west edge arrive or leave 530 ps into the cycle. Placed for wirelength, the port registers
+# follow their fan-out east to the lanes and the egress FIFO, up to 400 um from the pins, and the port buffers sit
+# anywhere on the line between. Every stream port's buffer therefore stands in the port band at its pin's height, and
+# so does each output register, with the inverter or buffer between it and its pin, fixed while the rest is placed
+# around them. The input registers stay free: the buffer's wire to one of them has 600 ps and ends at a flop, while
+# a register held at the pin drives its whole fan-out over 300 um, and repair_design took 2 s for each such net.
 proc is_register {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  return [$master isSequential]
+  return [expr {![$master isBlock] && [$master isSequential]}]
 }
 
-# Collect the combinational cells that feed a set of input pins, up to registers and ports
-proc input_cone {iterms} {
-  set cone [dict create]
-  set pending $iterms
-  while {[llength $pending]} {
-    set iterm [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {[dict exists $cone $inst] || [is_register $inst]} {
-        continue
-      }
-      dict set cone $inst 1
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend pending $input
-        }
-      }
-    }
-  }
-  return [dict keys $cone]
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Neighbours of a cell among a set, through its signal nets
-proc stage_neighbours {inst members} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst && [dict exists $members $neighbour]} {
-        lappend found $neighbour
+# Cells that join an output port to its register
+proc port_cells {port} {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "OUTPUT"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    return [list $inst]
+  }
+  if {![is_repeater $inst]} {
+    return {}
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set source [[$input getNet] getFirstOutput]
+      if {$source ne "NULL" && [is_register [$source getInst]]} {
+        return [list $inst [$source getInst]]
       }
     }
   }
-  return $found
+  return {}
 }
 
-set egress_registers {}
-set select_inputs {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp $egress_stage_pattern $name]} {
-    continue
-  }
-  lappend egress_registers $inst
-  if {[regexp $egress_select_roots $name]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {SI SE CLK}} {
-        lappend select_inputs $iterm
-      }
-    }
-  }
-}
-if {[llength $egress_registers] < 3 * 293} {
-  error "place: only [llength $egress_registers] egress output registers match $egress_stage_pattern"
-}
-
-# Keep out cells that mostly serve other logic, such as the reset's buffers
-set egress_select [input_cone $select_inputs]
-foreach round {1 2 3} {
-  set members [dict create]
-  foreach inst [concat $egress_registers $egress_select] {
-    dict set members $inst 1
-  }
-  set kept {}
-  foreach inst $egress_select {
-    set loads_in 0
-    set loads_out 0
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        if {[dict exists $members [$load getInst]]} {
-          incr loads_in
-        } else {
-          incr loads_out
-        }
-      }
-    }
-    if {$loads_in >= $loads_out} {
-      lappend kept $inst
-    }
-  }
-  set egress_select $kept
-}
-set egress_stage [concat $egress_registers $egress_select]
-set members [dict create]
-foreach inst $egress_stage {
-  dict set members $inst 1
-}
-
-# Find the port band: west of the history columns, along the egress pins
+# The port band: from the core's west edge to the history columns
 set band_x0 [[$block getCoreArea] xMin]
 set band_x1 [[$block getCoreArea] xMax]
 foreach inst [$block getInsts] {
@@ -145,81 +61,67 @@ foreach inst [$block getInsts] {
     set band_x1 [expr {min($band_x1, [[$inst getBBox] xMin])}]
   }
 }
-set band_y0 [[$block getCoreArea] yMax]
-set band_y1 [[$block getCoreArea] yMin]
-foreach port [$block getBTerms] {
-  if {[regexp {^out_} [$port getName]]} {
-    set pin_y [lindex [$port getFirstPinLocation] 2]
-    set band_y0 [expr {min($band_y0, $pin_y)}]
-    set band_y1 [expr {max($band_y1, $pin_y)}]
-  }
-}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [[$block getCoreArea] yMin]
+set core_y1 [[$block getCoreArea] yMax]
 
-# Order the stage by height: port registers at their pins, other cells at the mean height of their neighbours
-set key [dict create]
-foreach inst $egress_stage {
-  set y [lindex [$inst getLocation] 1]
-  if {[regexp {^u_egress\.out_word\[} [$inst getName]]} {
-    set y [expr {min(max($y, $band_y0), $band_y1)}]
-  }
-  dict set key $inst $y
-}
-foreach round {1 2 3 4} {
-  foreach inst $egress_select {
-    set neighbours [stage_neighbours $inst $members]
-    if {[llength $neighbours]} {
-      set sum 0.0
-      foreach neighbour $neighbours {
-        set sum [expr {$sum + [dict get $key $neighbour]}]
-      }
-      dict set key $inst [expr {$sum / [llength $neighbours]}]
-    }
-  }
-  foreach inst $egress_registers {
-    if {[regexp {^u_egress\.out_word} [$inst getName]]} {
+# Put a cell in the band at the row of a pin, or the nearest row with room
+set row_used [dict create]
+proc place_in_band {inst pin_y} {
+  global row_used band_x0 band_x1 core_y0 core_y1 row_height
+  set home [expr {int(($pin_y - $core_y0) / $row_height)}]
+  set width [[$inst getMaster] getWidth]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set row [expr {$home + $step}]
+    set y [expr {$core_y0 + $row * $row_height}]
+    if {$y < $core_y0 || $y + $row_height > $core_y1} {
       continue
     }
-    set neighbours [stage_neighbours $inst $members]
-    if {[llength $neighbours]} {
-      set sum 0.0
-      foreach neighbour $neighbours {
-        set sum [expr {$sum + [dict get $key $neighbour]}]
-      }
-      dict set key $inst [expr {$sum / [llength $neighbours]}]
+    set used [expr {[dict exists $row_used $row] ? [dict get $row_used $row] : 0}]
+    if {$band_x0 + $used + $width > $band_x1} {
+      continue
+    }
+    $inst setLocation [expr {$band_x0 + $used}] $y
+    $inst setPlacementStatus FIRM
+    dict set row_used $row [expr {$used + $width}]
+    return
+  }
+  error "place: no room in the port band for [$inst getName]"
+}
+
+# Stream ports from south to north
+proc stream_ports {} {
+  set ports {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(in|out)_} [$port getName]]} {
+      lappend ports [list [lindex [$port getFirstPinLocation] 2] $port]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $ports] {lindex $entry 1}]
+}
+
+set anchored [dict create]
+set anchored_registers 0
+foreach port [stream_ports] {
+  foreach inst [port_cells $port] {
+    if {[dict exists $anchored $inst]} {
+      continue
+    }
+    place_in_band $inst [lindex [$port getFirstPinLocation] 2]
+    dict set anchored $inst 1
+    if {[is_register $inst]} {
+      incr anchored_registers
     }
   }
 }
+set port_anchored [dict keys $anchored]
+if {$anchored_registers < 290} {
+  error "place: only $anchored_registers output port registers found"
+}
+puts "place: $anchored_registers output port registers and [expr {[llength $port_anchored] - $anchored_registers}] repeaters in the port band"
 
-# Fill the band's rows bottom up in that order, to an even share of each row
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [expr {int(($band_y1 - $band_y0) / $row_height)}]
-set stage_width 0
-foreach inst $egress_stage {
-  incr stage_width [[$inst getMaster] getWidth]
-}
-set row_share [expr {double($stage_width) / $rows}]
-set first_row [expr {int(ceil(double($band_y0) / $row_height))}]
-set decorated {}
-foreach inst $egress_stage {
-  lappend decorated [list [dict get $key $inst] $inst]
-}
-set ordered [lmap entry [lsort -real -index 0 $decorated] {lindex $entry 1}]
-set spread [expr {($band_x1 - $band_x0) / $row_share}]
-set row 0
-set used 0
-foreach inst $ordered {
-  set width [[$inst getMaster] getWidth]
-  if {$used + $width > $row_share && $used > 0} {
-    incr row
-    set used 0
-  }
-  $inst setLocation [expr {$band_x0 + int($used * $spread)}] [expr {($first_row + $row) * $row_height}]
-  $inst setPlacementStatus FIRM
-  incr used $width
-}
-puts [format "place: egress stage of %d registers and %d select cells in %d rows of the port band, %.1f%% of each row" \
-  [llength $egress_registers] [llength $egress_select] [expr {$row + 1}] \
-  [expr {100.0 * $row_share / ($band_x1 - $band_x0)}]]
+# Place globally for wirelength
+global_placement -density $place_density
 
 # Find the clock port behind a flop's clock pin
 proc clock_port {iterm} {
@@ -319,17 +221,42 @@ stitch_chain 1 [lrange $core_order $half end]
 stitch_chain 2 [stripe_order [dict get $domain_flops pclk] $scan_stripe_width]
 
 # Buffer the ports
+# The stream ports' buffers join their registers in the band, held there through the timing-driven placement.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers 0
+foreach port [stream_ports] {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match $port_buffer_cell [[$inst getMaster] getName]] && ![dict exists $anchored $inst]} {
+      place_in_band $inst [lindex [$port getFirstPinLocation] 2]
+      dict set anchored $inst 1
+      incr port_buffers
+    }
+  }
+}
+set port_anchored [dict keys $anchored]
+puts "place: $port_buffers stream port buffers in the port band"
 
 # Repair slew, capacitance and fanout
+# The band's cells are free while it runs, so that it may resize them, and fixed again for the timing-driven placement.
+foreach inst $port_anchored {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 global_connect
+foreach inst $port_anchored {
+  $inst setPlacementStatus FIRM
+}
 
 # Place again for timing from the current positions, then legalize
 # The incremental mode skips a design whose cells are all placed, as they are after repair_design.
 global_placement -density $place_density -timing_driven -skip_initial_place
-foreach inst $egress_stage {
+foreach inst $port_anchored {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
