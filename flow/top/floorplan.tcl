@@ -4,19 +4,22 @@
 # Over a lane the top has only M7, which runs vertically, so every horizontal bus runs on M4 and M6 in a strip or
 # channel. The south strip and the channel above u_lane1 are sized for the lane ports they carry at 70% use of those
 # tracks. The west strip holds the port band, the two history columns and the channel between them, whose rows take
-# the history datapath at the macro pins. The port band holds the egress output stage beside its pins, which the
-# placement stage puts there, and the ingress port registers. The channels between the lanes of the south arm carry no bus and are kept to
-# the row halos and the lanes' supply straps.
+# the history datapath at the macro pins. The port band holds the stream ports' buffers and output registers beside
+# their pins, which the placement stage puts there. Beside the history macros' row halo it keeps rows of 14 um, the
+# shortest that the floorplan keeps, since a shorter piece gets no tap. The channels between the lanes of the south
+# arm carry no bus and are kept to the row halos and the lanes' supply straps. Macros and lanes stand on the routing
+# grid of M4 and M5, so that every pin has its track.
 set bus_layers {M4 M6}
 set track_use 0.7
 set channel_limit 12.0
-set port_band 10.8
+set port_band 15.12
 set macro_channel 10.8
 set arm_channel 4.32
 set row_halo 1.08
 set edge_margin 1.08
 set lane_x_step 0.432
 set lane_y_step 2.16
+set track_grid 0.048
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -109,7 +112,7 @@ puts [format "top: %d lane ports, %.1f nets/um on %s; west strip %.3f, south str
 # All stand R0, so their pins on the south edge face the south strip, or the channel for u_lane0.
 set core_x $edge_margin
 set core_y $edge_margin
-set lane_x(1) [expr {$core_x + $west_strip}]
+set lane_x(1) [snap_up [expr {$core_x + $west_strip}] $lane_x_step]
 set lane_y(1) [expr {$core_y + $south_strip}]
 set lane_x(0) $lane_x(1)
 set lane_y(0) [expr {$lane_y(1) + $lane_height + $lane_channel}]
@@ -170,7 +173,7 @@ foreach inst $history_macros position {0 1 2 3} {
 # place_macro checks a turned macro against its upright size, so it is placed through the database.
 set channel_middle [expr {$column_x(0) + $history_width + $macro_channel / 2}]
 set scale_x [expr {floor(($channel_middle - $scale_height / 2) / $lane_x_step) * $lane_x_step}]
-set scale_y [expr {$column_bottom + 2 * $history_height + $row_halo}]
+set scale_y [snap_up [expr {$column_bottom + 2 * $history_height + $row_halo}] $track_grid]
 if {$scale_y + $scale_width + $row_halo > $core_north} {
   error "top: the scale macro does not fit above the history columns"
 }
