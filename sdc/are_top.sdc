@@ -103,9 +103,12 @@ set_output_delay {*}$outside -min 0 $core_scan_outputs
 # The flow leaves scan_en free so that repair buffers its tree, but it changes only between patterns under the 10 ns
 # shift clock. Timed at the functional period, its fan-out to every scan flop's SE pin led setup repair; eight core
 # periods (9.4 ns) stand for the shift period, and hold stays on the launch edge. Sign-off's modes hold it constant.
+# Its paths to the APB flops cross to pclk, where the crossing's bound below would take precedence, so they get the
+# same eight periods as a bound of their own.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_max_delay -from [get_ports scan_en] -to [get_clocks pclk] [expr {8 * $period}]
 }
 
 # APB scan chain
