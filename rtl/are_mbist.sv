@@ -130,11 +130,17 @@ module are_mbist #(
   assign start = enable && !running && !finished;
 
   // Step through operations, addresses and elements
-  // Rows list operations from the left, so the slot counts down from 5.
+  // Rows list operations from the left, so the slot counts down from 5. The counters are cleared while idle as well
+  // as at the start: synthesis folds the start's load into logic that four-state netlist simulation cannot resolve
+  // from an unknown count, so the BIST flags went unknown on the netlist.
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       running <= 1'b0;
       finished <= 1'b0;
+      algorithm <= 3'd0;
+      element_index <= 3'd0;
+      operation_slot <= 3'd5;
+      address_count <= '0;
     end else if (start) begin
       running <= 1'b1;
       algorithm <= algo;
