@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LANE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LANE_BUILD := $(abspath build/lane)
 LANE_DIGEST := $(LANE_BUILD)/digest
-LANE_OPENROAD := openroad -threads 4 -no_splash -exit
+LANE_OPENROAD := openroad -threads 8 -no_splash -exit
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-timing lane-early lane-image lane-clean FORCE
 .PHONY: lane-cts lane-route lane-eco lane-final lane-views lane-route-image
