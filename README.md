@@ -65,6 +65,12 @@ Open, with their records in `runs/` and `signoff/pending`:
   each lane do not exist in the netlist;
 - RTL freeze.
 
+## RTL freeze
+
+The RTL is frozen at commit 4d5b404 (the BIST engine's idle clear). A later change to `rtl/` needs a reason from a
+report, a review or a failing test, named in its commit. CI runs sign-off's coverage check on the bench from this
+commit on.
+
 ## Using the repository
 
 The test command is `make test`, which runs what CI runs: the model's known answers, the unit benches, sign-off's
