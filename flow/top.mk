@@ -52,8 +52,8 @@ $(TOP_BUILD)/synth.v: $(wildcard rtl/*.sv) flow/top/config.mk sdc/are_top.sdc
 
 # Floorplan: the L outline, lanes, macros, pins, taps
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/settings.tcl flow/common/floorplan.tcl
-	$(TOP_STAGE_ENV) NETLIST=$< $(TOP_OPENROAD) flow/common/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/settings.tcl flow/top/floorplan_stage.tcl
+	$(TOP_STAGE_ENV) NETLIST=$< $(TOP_OPENROAD) flow/top/floorplan_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
 
 # Lane views for the top
 # Until the lane flow writes its own, an abstract and a timing model per corner come from a copy of its placed

@@ -5,14 +5,13 @@
 # channel. The south strip and the channel above u_lane1 are sized for the lane ports they carry at 70% use of those
 # tracks. The west strip holds the port band, the two history columns and the channel between them, whose rows take
 # the history datapath at the macro pins. The port band holds the stream ports' buffers and output registers beside
-# their pins, which the placement stage puts there. Beside the history macros' row halo it keeps rows of 14 um, the
-# shortest that the floorplan keeps, since a shorter piece gets no tap. The channels between the lanes of the south
-# arm carry no bus and are kept to the row halos and the lanes' supply straps. Macros and lanes stand on the routing
+# their pins, which the placement stage puts there. The channels between the lanes of the south arm carry no bus and
+# are kept to the row halos and the lanes' supply straps. Macros and lanes stand on the routing
 # grid of M4 and M5, so that every pin has its track.
 set bus_layers {M4 M6}
 set track_use 0.7
 set channel_limit 12.0
-set port_band 15.12
+set port_band 10.8
 set macro_channel 10.8
 set arm_channel 4.32
 set row_halo 1.08
