@@ -171,7 +171,9 @@ foreach inst $history_macros position {0 1 2 3} {
 # Turned on its side it takes 8.36 um of height, and its pins face down into the channel.
 # place_macro checks a turned macro against its upright size, so it is placed through the database.
 set channel_middle [expr {$column_x(0) + $history_width + $macro_channel / 2}]
-set scale_x [expr {floor(($channel_middle - $scale_height / 2) / $lane_x_step) * $lane_x_step}]
+# Its pins sit half a track pitch off the macro's grid, so turned on its side the macro stands half a pitch off the
+# M5 tracks, and each pin then lies on one.
+set scale_x [expr {floor(($channel_middle - $scale_height / 2) / $lane_x_step) * $lane_x_step + $track_grid / 2}]
 set scale_y [snap_up [expr {$column_bottom + 2 * $history_height + $row_halo}] $track_grid]
 if {$scale_y + $scale_width + $row_halo > $core_north} {
   error "top: the scale macro does not fit above the history columns"
