@@ -104,25 +104,21 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/6_congestion.rpt
 
-  # Route the changed nets
-  # The router can stop on a pin without access point (DRT-1231) of a net that was not touched. Routed again from
-  # the guides with every signal wire cleared, it finishes.
-  if {[catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
+  # Route every signal net again from the guides
+  # Routed incrementally, with only the changed nets' wires cleared, the lane's 52 nets came out of the router's first
+  # pass with 742,884 markers and it stopped on "checkConnectivity break" with a segmentation fault, in two runs; an
+  # untouched net can also stop it on a pin without access point (DRT-1231). With every signal wire cleared and the
+  # guides kept, it routes as the routing stage did.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
     }
-    puts "eco: detailed route stopped on a pin without access point; routing every signal net again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   }
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
   # Repair antennas that the new wires break
   set antenna_round 0
