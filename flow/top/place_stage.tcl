@@ -25,10 +25,11 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Cells that join an output port to its register
+# Cells that join an egress port to its register
+# in_ready's register stays free: held at its pin, its chunk control cone crossed the die (-320 ps).
 proc port_cells {port} {
   set net [$port getNet]
-  if {$net eq "NULL" || [$port getIoType] ne "OUTPUT"} {
+  if {$net eq "NULL" || ![regexp {^out_} [$port getName]]} {
     return {}
   }
   set driver [$net getFirstOutput]
@@ -119,6 +120,97 @@ if {$anchored_registers < 290} {
   error "place: only $anchored_registers output port registers found"
 }
 puts "place: $anchored_registers output port registers and [expr {[llength $port_anchored] - $anchored_registers}] repeaters in the port band"
+
+# The output registers' input logic beside them
+# out_ready arrives 530 ps into the cycle and picks each egress port register's next word. Placed freely, the select
+# gates and the 3:1 mux sat beside the egress FIFO, 400 um east, and both the select and the mux output crossed the
+# die (-531 ps). The combinational cells in front of the output registers, up to registers and ports, therefore stand
+# in the band too, each at the height of the first register that it feeds, from south to north, so the select logic
+# stands beside out_ready at the band's south end. A cell that mostly feeds other logic is left free.
+proc input_cone {iterms} {
+  set cone [dict create]
+  set pending $iterms
+  while {[llength $pending]} {
+    set iterm [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $cone $inst] || [[$inst getMaster] isBlock] || [is_register $inst]} {
+      continue
+    }
+    dict set cone $inst 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending $input
+      }
+    }
+  }
+  return $cone
+}
+
+proc data_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+set output_registers [lmap inst $port_anchored {expr {[is_register $inst] ? $inst : [continue]}}]
+set cone [input_cone [concat {*}[lmap inst $output_registers {data_inputs $inst}]]]
+foreach round {1 2 3} {
+  set members [dict create]
+  foreach inst [concat $output_registers [dict keys $cone]] {
+    dict set members $inst 1
+  }
+  foreach inst [dict keys $cone] {
+    set inside 0
+    set outside 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          if {[dict exists $members [$load getInst]]} {
+            incr inside
+          } else {
+            incr outside
+          }
+        }
+      }
+    }
+    if {$outside > $inside} {
+      dict unset cone $inst
+    }
+  }
+}
+set cone_cells 0
+foreach port [stream_ports] {
+  foreach inst [port_cells $port] {
+    if {![is_register $inst]} {
+      continue
+    }
+    foreach cell [dict keys [input_cone [data_inputs $inst]]] {
+      if {[dict exists $cone $cell] && ![dict exists $anchored $cell]} {
+        place_in_band $cell [lindex [$port getFirstPinLocation] 2]
+        dict set anchored $cell 1
+        incr cone_cells
+      }
+    }
+  }
+}
+set port_anchored [dict keys $anchored]
+puts "place: $cone_cells cells of the output registers' input logic in the port band"
 
 # Place globally for wirelength
 global_placement -density $place_density
@@ -221,25 +313,39 @@ stitch_chain 1 [lrange $core_order $half end]
 stitch_chain 2 [stripe_order [dict get $domain_flops pclk] $scan_stripe_width]
 
 # Buffer the ports
-# The stream ports' buffers join their registers in the band, held there through the timing-driven placement.
+# The output ports' buffers join their registers in the band, held there through the timing-driven placement. The
+# input ports' buffers stay free until then: held at their pins, they pulled the ingress and chunk control west
+# through the timing-driven placement, and those paths then crossed 300 um of wire (-454 ps).
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-set port_buffers 0
-foreach port [stream_ports] {
+proc port_buffer {port} {
+  global port_buffer_cell
   set net [$port getNet]
   if {$net eq "NULL"} {
-    continue
+    return NULL
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match $port_buffer_cell [[$inst getMaster] getName]] && ![dict exists $anchored $inst]} {
-      place_in_band $inst [lindex [$port getFirstPinLocation] 2]
-      dict set anchored $inst 1
-      incr port_buffers
+    if {[string match $port_buffer_cell [[$inst getMaster] getName]]} {
+      return $inst
     }
+  }
+  return NULL
+}
+set input_buffers {}
+foreach port [stream_ports] {
+  set inst [port_buffer $port]
+  if {$inst eq "NULL" || [dict exists $anchored $inst]} {
+    continue
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    lappend input_buffers [list $inst [lindex [$port getFirstPinLocation] 2]]
+  } else {
+    place_in_band $inst [lindex [$port getFirstPinLocation] 2]
+    dict set anchored $inst 1
   }
 }
 set port_anchored [dict keys $anchored]
-puts "place: $port_buffers stream port buffers in the port band"
+puts "place: [llength $port_anchored] output stage cells in the port band, [llength $input_buffers] input buffers free"
 
 # Repair slew, capacitance and fanout
 # The band's cells are free while it runs, so that it may resize them, and fixed again for the timing-driven placement.
@@ -260,6 +366,20 @@ foreach inst $port_anchored {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+
+# Move the input ports' buffers to their pins
+# Each then drives the wire to its register, which repair_design buffers; the port itself drives only the short
+# wire to the band.
+set row_used [dict create]
+foreach entry $input_buffers {
+  lassign $entry inst pin_y
+  place_in_band $inst $pin_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+puts "place: [llength $input_buffers] input buffers moved to their pins"
 
 # Repair setup at the slow corner, then legalize again
 estimate_parasitics -placement
