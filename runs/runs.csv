@@ -7,3 +7,9 @@ are_top_place_fence,2026-12-22,are_top,repair_design (stopped),,,,,,,,08d4180
 are_top_place_fence_2,2026-12-22,are_top,repair_design (stalled; stopped),,,,,,,,f1108c5
 are_lane_route,2026-12-22,are_lane,6_final,106.5,0.0,13.0,0,0,5227.1,23260,9511871
 are_lane_ir,2026-12-23,are_lane,6_eco (crashed; 5_route extracted),97.0,0.0,12.2,0,0,,,c222efe
+are_top_place_nofence,2026-12-23,are_top,3_place,-240.6,-28144.9,30.1,,,,,f76f663 (stage variant in build/exp b)
+are_top_place_cone,2026-12-23,are_top,3_place (repair's last line),-453.1,-31964.2,,,,,,e1f9b60 + cone (uncommitted)
+are_top_place_inbuf,2026-12-23,are_top,3_place (repair's last line),-319.3,-2406.5,,,,,,8804a59 + input buffers free (uncommitted)
+are_top_place_rows,2026-12-23,are_top,3_place,-0.9,-0.9,16.6,,,7417.2,47253,7dc251e
+are_top_cts_inbuf,2026-12-23,are_top,4_cts (routing stopped in pin access),-249.1,-2862.1,11.7,,,,,8804a59 + input buffers free (uncommitted)
+are_lane_eco_reroute,2026-12-23,are_lane,6_final,184.0,0.0,14.6,0,0,3016.7,,135b548

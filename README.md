@@ -9,61 +9,70 @@ for 850 MHz.
 
 ![Placed top level: the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_place.png)
 
-The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
-run ends SIGNOFF OPEN with three items pending (coverage and mutants of its own bench, and IR drop). The top is
-placed but misses the placed-timing target, and has no clock tree, routing or sign-off run yet.
+The design is **not signed off**. The lane partition is routed, with GDS and hand-off views; its full sign-off run
+is recorded in `runs/signoff.csv`. The top is placed and meets the placed-timing target, has a clock tree, and
+cannot yet be routed: one pin of the turned scale macro has no access point (`runs/are_top_route_trial.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | bench `+test=workload`, 91c854c |
-| Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | bench `+test=workload`, 91c854c |
-| Bench runs on RTL | all pass | 12 of 12 | sign-off `bench`, 91c854c |
-| Coverage of lines and branches | 90% each | 98.4%, 96.5% | sign-off `coverage`, 91c854c |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants`, 91c854c |
-| Lane placed setup WNS at SS, func and mbist | at least -59 ps | +130.4 ps | are_lane_first_place, 783cca6 |
-| Lane routed setup WNS, SS / TT / FF, every mode | at least 0 | +106.5 / +239.7 / +313.4 ps | sign-off `slack`, are_lane_route, 9511871 |
-| Lane routed hold WNS, SS / TT / FF | at least 0 | +34.8 / +21.9 / +13.0 ps | sign-off `slack`, are_lane_route, 9511871 |
-| Lane routing, DRC, LVS | no marker | clean | sign-off, are_lane_route, 9511871 |
-| Lane static IR drop at 1x (61.6 mW) | 0.4% | VDD 1.02%, VSS 0.77% (missed) | sign-off `ir`, are_lane_route, 9511871 |
-| Top placed setup WNS at SS, func and mbist | at least -59 ps | -633.0 ps (missed) | are_top_rtl_0a507c0, fe15f36 |
+| Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | sign-off `bench`, CI dry run at e7c9326 |
+| Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | sign-off `bench`, e7c9326 |
+| Bench runs on RTL | all pass | 12 of 12 | sign-off `bench`, e7c9326 |
+| Coverage of lines and branches (top bench) | 90% each | 98.5%, 96.5% | sign-off `coverage`, e7c9326 |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants`, e7c9326 |
+| Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 135b548 |
+| Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps | lane sign-off `slack` (worst), flat timing (each corner), 135b548 |
+| Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 135b548 |
+| Lane routing, DRC, LVS | no marker | clean | lane sign-off, 135b548 |
+| Lane static IR drop at 1x (61.7 mW) | 0.4% | within the limit (ir check passes) | lane sign-off `ir`, 135b548 |
+| Top placed setup WNS at SS, func and mbist | at least -59 ps | -0.9 ps (TNS -0.9 ps) | are_top_place_rows, 7dc251e |
+| Top placed hold WNS at SS | - | +16.6 ps | are_top_place_rows, 7dc251e |
+| Top after the clock tree, setup WNS SS / FF | - | -249.1 / +91.5 ps (placement are_top_place_inbuf) | are_top_cts_inbuf |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
-| Top free-area utilization at placement | 52% start | 51.8% | are_top_first_place, 5706e23 |
-| SLVT share of placed cells | at most 35% | lane 24.9%, top 18.6% | first placements |
+| Top free-area utilization | 52% start | 47.0% at the floorplan, 51.3% placed (cells and macros) | are_top_place_rows |
+| SLVT share of placed cells | at most 35% | lane 23.7%, top 5.8% | lane final, are_top_place_rows |
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
-| Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_first_place |
-| Cells (engine) | about 119,000 | 131,483 after synthesis | runs/cell_count.rst |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF OPEN, top not run | are_lane_route, 9511871 |
+| Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
+| Cells (engine) | about 119,000 | 131,483 after synthesis (day one) | runs/cell_count.rst |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane: see `runs/signoff.csv`; top not run | lane sign-off, 135b548 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
-leaves the cells' own power out.
+leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
+stage; the lane's flat timing (`make flat-timing-lane`) gives the same worst slacks.
+
+Top outline as placed: the L with vertices (0, 0), (464.940, 0), (464.940, 103.680), (191.052, 103.680),
+(191.052, 185.760), (0, 185.760) um; bounding box 464.940 x 185.760 um; 63,887 um2, of which the four lanes
+(132.516 x 71.280 um each) take 37,783 and the top's free area is 26,104 um2.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL of every unit at full size (`rtl/`), the
-self-checking bench (`tb/`) with the twelve runs of the design review, the unit benches (`tests/unit/`), the
-constraints of both levels in the three modes (`sdc/`), the UPF (`upf/`), and the flow of both levels through
-placement (`flow/`), with the early sign-off of both levels passing.
-
-The lane's flow runs from synthesis through clock tree, routing, an ECO stage, fill, GDS and its views (LEF and
-Liberty for each corner), and its sign-off run is recorded in `runs/are_lane_route.rst` and `runs/signoff.csv`.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL of every unit at full size (`rtl/`,
+frozen), the self-checking bench (`tb/`) with the twelve runs of the design review, the unit benches
+(`tests/unit/`), the constraints of both levels in the three modes (`sdc/`), the UPF (`upf/`), the lane's flow from
+synthesis to GDS and hand-off views, the top's flow through placement and its clock tree stage, the early sign-off
+of both levels, and the project's own checks (`scripts/`: floorplan and targets, flat timing, netlist
+simulations), each with a self-test on a bad input. `make signoff` is written but was not run end to end: it stops
+today at the top's routing.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the lane's own bench, which is the top's workload run alone (coverage 72.7% of lines, 16 of 30 mutants); with
-  the top's twelve runs the lane reaches 98.7% of lines and 25 of 30 mutants;
-- the lane's IR drop (1.02% against 0.4%): the lane grid's strap pitch must be narrowed;
-- the top's placed timing (-633 ps): the egress port stage needs the placement band of flow commit 08d4180, whose run
-  stalled in `repair_design` (`runs/are_top_place_fence.rst`), and the chunk control's enables to 1,024 counter bits
-  need registered copies; its global-route overflow (80,909 on the second placement);
-- the top's clock tree, routing, GDS and sign-off, and flat timing over both levels;
-- the own netlist checks in `scripts/sim/` (`make check-scan`, `check-poweroff`, `check-mbist-netlist`,
-  `check-xreset`): the lane's scan chain flushes, and the four-state power-off run passes on the RTL top with the
-  lane netlists, but on the top's netlist unknowns spread from contribution counters that nothing resets, the
-  lanes' BIST outputs go unknown, and the chain ends of `scan_out` are unknown in functional mode;
-- synthesis merges the four lanes' relay registers into one set, so the relays that the floorplan places beside
-  each lane do not exist in the netlist;
-- RTL freeze.
+- the top's routing: `u_scale.u_scale.u_macro/rd_out[0]` has no access point in any turned orientation (its M4 pin
+  stands 24 nm beside the macro's `VSS` strip); the floorplan needs a column in the west strip for the scale macro
+  upright. Until then the top has no routed database, GDS, extraction, ECO or sign-off run, and flat timing over
+  both levels has no top netlist to read;
+- global-route congestion of the top on its clock tree database: the trial kept removing overflow past 20 rounds
+  (`runs/are_top_route_trial.rst`);
+- the top's free-area utilization, 47.0% at the floorplan against the specification's 52%: the strips are sized
+  from track counts and the congestion asks for more room, not less;
+- nine nets of the placed top miss the 320 ps slew limit by up to 34.4 ps, and the top after its clock tree misses
+  setup by 249.1 ps at SS (on the placement before are_top_place_rows);
+- synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
+  the relays stand as one copy with buffers to each lane;
+- the own netlist checks on the top's netlist (`scripts/sim/`): see `runs/netlist_checks.rst` for what ran on which
+  netlist; the top's final netlist does not exist yet;
+- the scan chains' last flops are datapath flops without reset, so `scan_out` is unknown in functional mode on
+  the netlists until scan data is shifted in; the reset check reports it as a note.
 
 ## RTL freeze
 
@@ -85,6 +94,9 @@ line `ci: N passed, N failed`.
 | `make lane-place`, `make lane-timing` | the lane from synthesis to placement, and its placed timing |
 | `make lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the lane's back end, GDS and hand-off views |
 | `make top-synth`, `make top-place`, `make top-timing` | the top, with the lanes as hardened blocks |
+| `make top-cts`, `top-route`, `top-eco`, `top-final` | the top's back end to GDS (routing stops in pin access today) |
+| `make flat-timing`, `make check-targets` (and `-selftest`) | flat timing over both levels' final netlists, and the targets that sign-off does not measure |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, then the own checks |
 | `make check-scan`, `check-poweroff`, `check-mbist-netlist`, `check-xreset` | the project's own netlist simulations |
 | `make floorplan-check` | floorplan and scan targets on the placed lane |
 
