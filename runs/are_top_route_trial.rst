@@ -48,7 +48,13 @@ Global route
 ------------
 
 Global routing was run apart from the routing stage, on the clock tree database of ``are_top_cts_inbuf``
-(``global_route -allow_congestion -congestion_iterations 20``, build/exp/grt). See runs/runs.csv for its overflow.
+(``global_route -allow_congestion -congestion_iterations 20 -verbose``, 0.25 adjustment on M2 to M7, 4 threads,
+build/exp/grt). Its 20 rounds of overflow removal left overflow, so it dropped the root clock net's wiring rule
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: clknet_0_clk``) and began another 20 rounds. It was stopped in
+the twelfth of those, after 29 minutes, to free the cores; it printed no overflow figure before it stopped. The
+placement for wirelength of the day before read 80,909 overflow after 3 rounds, worst on M3 (39,388) and M2, and its
+congestion report named the history columns' read and write data and the stream ports crossing the west strip. The
+congestion of the current placement was not measured.
 
 Not run
 -------

@@ -1,0 +1,29 @@
+Netlist simulation checks
+=========================
+
+Runs of 2026-12-23 on the lane's final netlist (build/lane/final.v, RTL 4d5b404, run are_lane_eco_reroute) and the
+top's placed netlist (build/top/3_place.odb, run are_top_place_rows): the top has no final netlist yet, and each check
+prints a note that it read the placed database.
+
+=====================  ===========================================================================  ======  ======
+check                  what it ran                                                                  result  time
+=====================  ===========================================================================  ======  ======
+check-mbist-netlist    March algorithms 0 (MATS+), 2 (March C-) and 7 (March SS) on every macro,     PASS    808 s
+                       then MATS+ with a stuck-at-0 bit in the second history macro (address 5,
+                       bit 17): no failure on the clean runs, index 33 reported on the faulty one
+check-xreset           400 cycles after both resets from an unknown start, in functional mode:       PASS    226 s
+                       no control output unknown
+check-scan             every chain, the lanes' included, flushed in Verilator on cell models         PASS    339 s
+                       written from the kit's Liberty: chains 0 and 1 (4,976 and 4,977 flops),
+                       chain 2 (39), the lane alone and chains 3 to 6 (2,573 each), each length
+                       and inversion as traced in the netlists
+=====================  ===========================================================================  ======  ======
+
+Before the BIST engine's idle clear (commit 4d5b404), check-mbist-netlist failed on every netlist: the lanes' BIST
+flags went unknown, traced to ``u_mbist.address_count[0]``, which four-state simulation could not resolve from the
+start's folded load. The power-off run (check-poweroff, 26 minutes in Icarus) last passed on the top's synthesis of
+01:00 with the lane's earlier final netlist; it was not run again on these netlists in this iteration.
+
+The reset check reports ``scan_out`` as a note, not a failure: each chain ends on a datapath flop without reset
+(for instance ``u_lane3 ... gen_element[7].u_add.add_total[13]``), so a chain's end is unknown in functional mode until
+scan data is shifted in.

@@ -9,8 +9,8 @@ for 850 MHz.
 
 ![Placed top level: the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_place.png)
 
-The design is **not signed off**. The lane partition is routed, with GDS and hand-off views; its full sign-off run
-is recorded in `runs/signoff.csv`. The top is placed and meets the placed-timing target, has a clock tree, and
+The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
+run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top is placed and meets the placed-timing target, has a clock tree, and
 cannot yet be routed: one pin of the turned scale macro has no access point (`runs/are_top_route_trial.rst`).
 
 ## Targets and results
@@ -22,11 +22,11 @@ cannot yet be routed: one pin of the turned scale macro has no access point (`ru
 | Bench runs on RTL | all pass | 12 of 12 | sign-off `bench`, e7c9326 |
 | Coverage of lines and branches (top bench) | 90% each | 98.5%, 96.5% | sign-off `coverage`, e7c9326 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants`, e7c9326 |
-| Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 135b548 |
-| Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps | lane sign-off `slack` (worst), flat timing (each corner), 135b548 |
-| Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 135b548 |
-| Lane routing, DRC, LVS | no marker | clean | lane sign-off, 135b548 |
-| Lane static IR drop at 1x (61.7 mW) | 0.4% | within the limit (ir check passes) | lane sign-off `ir`, 135b548 |
+| Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 872f014 |
+| Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
+| Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
+| Lane routing, DRC, LVS | no marker | clean | lane sign-off, 872f014 |
+| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane sign-off `ir`, 872f014 |
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | -0.9 ps (TNS -0.9 ps) | are_top_place_rows, 7dc251e |
 | Top placed hold WNS at SS | - | +16.6 ps | are_top_place_rows, 7dc251e |
 | Top after the clock tree, setup WNS SS / FF | - | -249.1 / +91.5 ps (placement are_top_place_inbuf) | are_top_cts_inbuf |
@@ -35,12 +35,12 @@ cannot yet be routed: one pin of the turned scale macro has no access point (`ru
 | SLVT share of placed cells | at most 35% | lane 23.7%, top 5.8% | lane final, are_top_place_rows |
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
-| Cells (engine) | about 119,000 | 131,483 after synthesis (day one) | runs/cell_count.rst |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane: see `runs/signoff.csv`; top not run | lane sign-off, 135b548 |
+| Cells (engine) | about 119,000 | 131,483 after synthesis (day one); 139,601 placed (top 47,253, lanes 4 x 23,087) | runs/cell_count.rst; `make check-targets-trial` on are_top_place_rows |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top not run | lane sign-off, 872f014 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
-stage; the lane's flat timing (`make flat-timing-lane`) gives the same worst slacks.
+stage (flow commit 135b548, sign-off at 872f014); the lane's flat timing (`make flat-timing-lane`) gives the same worst slacks.
 
 Top outline as placed: the L with vertices (0, 0), (464.940, 0), (464.940, 103.680), (191.052, 103.680),
 (191.052, 185.760), (0, 185.760) um; bounding box 464.940 x 185.760 um; 63,887 um2, of which the four lanes
