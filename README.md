@@ -83,7 +83,7 @@ commit on.
 ## Using the repository
 
 The test command is `make test`, which runs what CI runs: the model's known answers, the unit benches, sign-off's
-function checks on the RTL (lock, design, bench, mutants), the lane's flow through global placement, the early
+function checks on the RTL (lock, design, bench, coverage, mutants), the lane's flow through global placement, the early
 sign-off of both levels, and the floorplan and scan check with its self-test on a damaged database. It ends with a
 line `ci: N passed, N failed`.
 
