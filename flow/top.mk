@@ -11,6 +11,8 @@ TOP_ORFS_WORK = $(TOP_BUILD)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS_WORK)/results/asap7/are_top/base
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_OPENROAD = openroad -threads 4 -no_init -exit
+# Detailed routing is most of the top's run and scales with threads; the count stays pinned so runs repeat.
+TOP_ROUTE_OPENROAD = openroad -threads 8 -no_init -exit
 TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
 
 # Views read by the top's stages
@@ -137,12 +139,12 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/common/cts.tcl flow/common
 # Global and detailed routing
 top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/common/route.tcl flow/top/route.tcl
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+	$(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
 
 # Repair of what extracted timing finds at both corners, then fill
 top-eco: $(TOP_BUILD)/6_eco.odb
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb flow/common/eco.tcl flow/top/eco.tcl
-	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
+	$(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 # The GDS takes each lane from the lane flow's GDS. The kit's SRAMs have no layout, and the lanes' sum macros come
@@ -170,3 +172,9 @@ top-image-route:
 	test -f $(TOP_BUILD)/final.def
 	klayout -zz -r flow/common/image.py -rd def_file=$(TOP_BUILD)/final.def -rd lefs='$(strip $(TOP_LEF_FILES))' \
 	  -rd out=$(TOP_ROUTE_IMAGE) -rd width=1000 -rd height=420
+
+# IR feed points from the bumps, written into the sign-off configuration's include
+.PHONY: top-sources
+top-sources:
+	test -f $(TOP_BUILD)/final.odb
+	ODB_FILE=$(TOP_BUILD)/final.odb SOURCES_FILE=signoff/are_top.sources.toml $(TOP_OPENROAD) flow/top/sources.tcl

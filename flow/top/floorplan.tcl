@@ -3,8 +3,8 @@
 # Shape settings
 # Over a lane the top has only M7, which runs vertically, so every horizontal bus runs on M4 and M6 in a strip or
 # channel. The south strip and the channel above u_lane1 are sized for the lane ports they carry at 70% use of those
-# tracks. The west strip holds the port band, the two history columns and the channel between them, whose rows take
-# the history datapath at the macro pins. The port band holds the stream ports' buffers and output registers beside
+# tracks. The west strip holds the port band, the scale macro's column, the two history columns and the channel
+# between them, whose rows take the history datapath at the macro pins, and a corridor of rows under the columns. The port band holds the stream ports' buffers and output registers beside
 # their pins, which the placement stage puts there. The channels between the lanes of the south arm carry no bus and
 # are kept to the row halos and the lanes' supply straps. Macros and lanes stand on the routing
 # grid of M4 and M5, so that every pin has its track.
@@ -102,7 +102,11 @@ if {$lane_channel > $channel_limit} {
 }
 
 # Size the west strip
-set west_strip [snap_up [expr {$port_band + 2 * $history_width + $macro_channel + $row_halo}] $lane_x_step]
+# The scale macro stands upright in a column of its own between the port band and the history columns: turned on its
+# side, its pin rd_out[0] has no access point (the M4 pin stands 24 nm beside the macro's VSS strip, and only an M4
+# wire along the track, upright, reaches it). Its pins face west into the port band.
+set scale_column [snap_up [expr {$scale_width + $row_halo}] $lane_x_step]
+set west_strip [snap_up [expr {$port_band + $scale_column + 2 * $history_width + $macro_channel + $row_halo}] $lane_x_step]
 puts [format "top: %d lane ports, %.1f nets/um on %s; west strip %.3f, south strip %.2f, lane channel %.2f, arm channels %.2f um" \
   $lane_ports $nets_per_um $bus_layers $west_strip $south_strip $lane_channel $arm_channel]
 
@@ -151,13 +155,19 @@ foreach index {0 1 2 3} {
 
 # Place the history macros in two columns
 # The west column is mirrored and the east one not, so the pins of all four face the channel between them, where the
-# history datapath sits. The columns stand at the south end of the west strip, beside u_lane1 and the amax port; the
-# strip is east of them, so they cost it no track.
-set column_x(0) [expr {$core_x + $port_band}]
+# history datapath sits. The columns stand at the north end of the west strip, flush with the core's top less the row
+# halo, so that a corridor of rows runs under them along the south edge: there the port band, the channel and the
+# south strip meet on M2 to M4 and M6. With the columns down to the south edge (run are_top_place_rows), the 1,422
+# nets between the channel or port band and the lanes crossed the east column on M6 alone, 1,061 of them with a pin
+# below y = 40 um, and the global route overflowed most there.
+set column_x(0) [expr {$core_x + $port_band + $scale_column}]
 set column_x(1) [expr {$column_x(0) + $history_width + $macro_channel}]
 set column_orientation(0) MY
 set column_orientation(1) R0
-set column_bottom [expr {$core_y + $row_halo}]
+set column_bottom [expr {floor(($core_north - $row_halo - 2 * $history_height) / $track_grid) * $track_grid}]
+if {$column_bottom - $core_y < 10.0} {
+  error "top: the corridor under the history columns is under 10 um"
+}
 foreach inst $history_macros position {0 1 2 3} {
   set column [expr {$position / 2}]
   set macro_y [expr {$column_bottom + ($position % 2) * $history_height}]
@@ -166,22 +176,16 @@ foreach inst $history_macros position {0 1 2 3} {
   $inst setPlacementStatus FIRM
   puts [format "top: %s at %.3f %.3f %s" [$inst getName] $column_x($column) $macro_y $column_orientation($column)]
 }
+puts [format "top: corridor of %.2f um under the history columns" [expr {$column_bottom - $core_y}]]
 
-# Place the scale macro across the channel's north end
-# Turned on its side it takes 8.36 um of height, and its pins face down into the channel.
-# place_macro checks a turned macro against its upright size, so it is placed through the database.
-set channel_middle [expr {$column_x(0) + $history_width + $macro_channel / 2}]
-# Its pins sit half a track pitch off the macro's grid, so turned on its side the macro stands half a pitch off the
-# M5 tracks, and each pin then lies on one.
-set scale_x [expr {floor(($channel_middle - $scale_height / 2) / $lane_x_step) * $lane_x_step + $track_grid / 2}]
-set scale_y [snap_up [expr {$column_bottom + 2 * $history_height + $row_halo}] $track_grid]
-if {$scale_y + $scale_width + $row_halo > $core_north} {
-  error "top: the scale macro does not fit above the history columns"
-}
-$scale_macro setOrient R90
-$scale_macro setLocation [ord::microns_to_dbu $scale_x] [ord::microns_to_dbu $scale_y]
+# Place the scale macro upright in its column
+# At the north end, beside the west history column's back, with its pins on the west edge facing the port band's
+# northern half, where only the ingress port buffers stand. It stands on the M4 grid, so each pin lies on a track.
+set scale_x [expr {$core_x + $port_band}]
+set scale_y [expr {floor(($core_north - $row_halo - $scale_height) / $track_grid) * $track_grid}]
+place_macro -macro_name [$scale_macro getName] -location [list $scale_x $scale_y] -orientation R0 -exact
 $scale_macro setPlacementStatus FIRM
-puts [format "top: %s at %.3f %.3f R90" [$scale_macro getName] $scale_x $scale_y]
+puts [format "top: %s at %.3f %.3f R0" [$scale_macro getName] $scale_x $scale_y]
 
 # Place the pins by edge
 # Egress takes the lower half of the west edge, nearest the south strip where the egress FIFO gathers the lanes'

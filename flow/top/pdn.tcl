@@ -64,7 +64,7 @@ add_pdn_connect -grid lanes -layers {M7 M8}
 define_pdn_grid -name history -voltage_domains CORE -macro -cells fakeram_256x128 -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid history -layers {M4 M5}
 
-# Scale macro from the M6 straps
-# Turned on its side, its M4 supply stripes run upright beside the M5 straps, so the M6 straps reach them instead.
+# Scale macro from the M5 straps
+# It stands upright like the history macros, so its M4 supply stripes cross the M5 straps.
 define_pdn_grid -name scale -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid scale -layers {M4 M6}
+add_pdn_connect -grid scale -layers {M4 M5}
