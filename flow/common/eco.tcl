@@ -60,10 +60,15 @@ proc net_pins {block} {
 # Patches of nets that the router leaves alone may be lost to the first extraction; the routing check shows any.
 if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+  set_layer_adjustment $layer_adjustment
   remove_fillers
   set before [net_pins $block]
-  global_route -start_incremental
+  # A level that routes with the three-dimensional router routes every net globally again after the repairs, since
+  # the incremental mode belongs to the other router.
+  set use_cugr [expr {[info exists global_router] && $global_router eq "cugr"}]
+  if {!$use_cugr} {
+    global_route -start_incremental
+  }
   set placed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -102,7 +107,9 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
     incr rerouted
   }
   puts "eco: $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/6_congestion.rpt
+  if {!$use_cugr} {
+    global_route -end_incremental -congestion_report_file $reports/6_congestion.rpt
+  }
 
   # Route every signal net again from the guides
   # Routed incrementally, with only the changed nets' wires cleared, the lane's 52 nets came out of the router's first
@@ -117,6 +124,10 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  }
+  if {$use_cugr} {
+    pin_access
+    global_route -use_cugr -allow_congestion -verbose
   }
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 

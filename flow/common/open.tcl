@@ -22,3 +22,16 @@ proc open_stage {input} {
 }
 
 source $::env(LEVEL_DIR)/settings.tcl
+
+# Global route capacity reserve
+# One value covers every routing layer; a list of layer ranges and values sets each range.
+proc set_layer_adjustment {adjustment} {
+  global min_routing_layer max_routing_layer
+  if {[llength $adjustment] == 1} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+    return
+  }
+  foreach {layers value} $adjustment {
+    set_global_routing_layer_adjustment $layers $value
+  }
+}

@@ -12,25 +12,39 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # Route globally
-# Without -allow_congestion the router stops on overflow, so the stage fails before detailed routing.
+# Without -allow_congestion the router stops on overflow, so the stage fails before detailed routing. A level that
+# sets congestion_rounds goes on to detailed routing after that many rounds of overflow removal, with what overflow
+# is left. A level that sets global_router to cugr routes with the three-dimensional router instead, which assigns
+# layers as it routes; it then goes on to detailed routing with any overflow, and skips the repair at global route,
+# whose incremental mode belongs to the other router, leaving repair to the ECO stage.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_layer_adjustment $layer_adjustment
 pin_access
-global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+set use_cugr [expr {[info exists global_router] && $global_router eq "cugr"}]
+if {$use_cugr} {
+  global_route -use_cugr -allow_congestion -verbose
+} elseif {[info exists congestion_rounds]} {
+  global_route -congestion_report_file $reports/5_congestion.rpt -allow_congestion \
+    -congestion_iterations $congestion_rounds -verbose
+} else {
+  global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+}
 
-# Repair with global route parasitics
-estimate_parasitics -global_routing
-report_corners "global route before repair"
-repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+if {!$use_cugr} {
+  # Repair with global route parasitics
+  estimate_parasitics -global_routing
+  report_corners "global route before repair"
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
-# Legalize the repairs and route their nets
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
-check_placement -verbose
-global_connect
+  # Legalize the repairs and route their nets
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+  check_placement -verbose
+  global_connect
+}
 estimate_parasitics -global_routing
 report_corners "global route"
 
