@@ -139,12 +139,14 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/common/cts.tcl flow/common
 # Global and detailed routing
 top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/common/route.tcl flow/top/route.tcl
-	$(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) $(TOP_ROUTE_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
 
 # Repair of what extracted timing finds at both corners, then fill
 top-eco: $(TOP_BUILD)/6_eco.odb
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb flow/common/eco.tcl flow/top/eco.tcl
-	$(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
+	$(TOP_ROUTE_ENV) $(if $(TOP_ECO_REPAIR),ECO_REPAIR=$(TOP_ECO_REPAIR)) $(TOP_ROUTE_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 # The GDS takes each lane from the lane flow's GDS. The kit's SRAMs have no layout, and the lanes' sum macros come

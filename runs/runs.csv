@@ -14,3 +14,5 @@ are_top_place_rows,2026-12-23,are_top,3_place,-0.9,-0.9,16.6,,,7417.2,47253,7dc2
 are_top_cts_inbuf,2026-12-23,are_top,4_cts (routing stopped in pin access),-249.1,-2862.1,11.7,,,,,8804a59 + input buffers free (uncommitted)
 are_lane_eco_reroute,2026-12-23,are_lane,6_final,184.0,0.0,14.6,0,0,3016.7,,135b548
 are_top_place_corridor,2026-12-23,are_top,3_place,26.0,0.0,16.5,25561,,7350.3,46600,this commit
+are_top_cts_corridor,2026-12-23,are_top,4_cts,22.5,0.0,12.7,,,,,3091835
+are_top_route_first,2026-12-23,are_top,5_route (iterations 0 and 1),-1468.0 (global route),-211231.2 (global route),-179.5 (global route),37431 (cugr wire overflow),5583,,,this commit

@@ -58,7 +58,11 @@ proc net_pins {block} {
 
 # Repair on the routed database when anything fails
 # Patches of nets that the router leaves alone may be lost to the first extraction; the routing check shows any.
-if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
+# ECO_REPAIR=0 (make's TOP_ECO_REPAIR) leaves the repair out and keeps the filled routed database, for a first pass.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$repair} {
+  puts "eco: repair left out (ECO_REPAIR=0)"
+} elseif {[tcl::mathop::+ {*}[dict values $found]] > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set_layer_adjustment $layer_adjustment
   remove_fillers

@@ -61,9 +61,9 @@ while {[check_antennas -report_file $reports/5_antennas.log] > 0 && $antenna_rou
   incr antenna_round
 }
 
-# Check opens
+# Write the database, then check opens
+# A database with opens is kept for inspection, and the stage fails.
+write_db $::env(BUILD_DIR)/5_route.odb
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
-
-write_db $::env(BUILD_DIR)/5_route.odb

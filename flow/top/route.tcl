@@ -17,7 +17,8 @@ set layer_adjustment {M2-M4 0.25 M5-M7 0.05}
 set global_router cugr
 
 # Detailed route iterations
-set route_iterations 64
+# ROUTE_ITERATIONS (make's TOP_ROUTE_ITERATIONS) sets fewer, for a first pass whose markers are left to sign-off.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 
 # Antenna repair rounds after detailed routing
 set antenna_iterations 3

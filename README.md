@@ -10,8 +10,9 @@ for 850 MHz.
 ![Placed top level: the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_place.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
-run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top is placed and meets the placed-timing target, has a clock tree, and
-cannot yet be routed: one pin of the turned scale macro has no access point (`runs/are_top_route_trial.rst`).
+run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top is placed on its corridor floorplan
+(+26.0 ps placed WNS), has a clock tree (+22.5 ps SS, +215.7 ps FF, hold +12.7 ps) and a first, unconverged
+detailed route with 5,583 markers (`runs/are_top_route_first.rst`); it has no GDS and no full sign-off run yet.
 
 ## Targets and results
 
@@ -27,11 +28,12 @@ cannot yet be routed: one pin of the turned scale macro has no access point (`ru
 | Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
 | Lane routing, DRC, LVS | no marker | clean | lane sign-off, 872f014 |
 | Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane sign-off `ir`, 872f014 |
-| Top placed setup WNS at SS, func and mbist | at least -59 ps | -0.9 ps (TNS -0.9 ps) | are_top_place_rows, 7dc251e |
-| Top placed hold WNS at SS | - | +16.6 ps | are_top_place_rows, 7dc251e |
-| Top after the clock tree, setup WNS SS / FF | - | -249.1 / +91.5 ps (placement are_top_place_inbuf) | are_top_cts_inbuf |
+| Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
+| Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
+| Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
+| Top detailed route, markers | none | 5,583 after two iterations (global route -1,468 ps at SS) | are_top_route_first |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
-| Top free-area utilization | 52% start | 47.0% at the floorplan, 51.3% placed (cells and macros) | are_top_place_rows |
+| Top free-area utilization | 52% start | 44.0% at the floorplan, 47.8% placed (cells and macros) | are_top_place_corridor |
 | SLVT share of placed cells | at most 35% | lane 23.7%, top 5.8% | lane final, are_top_place_rows |
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
@@ -42,9 +44,9 @@ Figures that rest on the macros' typical-only Liberty (with a 10% derate) are es
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
 stage (flow commit 135b548, sign-off at 872f014); the lane's flat timing (`make flat-timing-lane`) gives the same worst slacks.
 
-Top outline as placed: the L with vertices (0, 0), (464.940, 0), (464.940, 103.680), (191.052, 103.680),
-(191.052, 185.760), (0, 185.760) um; bounding box 464.940 x 185.760 um; 63,887 um2, of which the four lanes
-(132.516 x 71.280 um each) take 37,783 and the top's free area is 26,104 um2.
+Top outline as placed: the L with vertices (0, 0), (474.444, 0), (474.444, 103.680), (200.556, 103.680),
+(200.556, 185.760), (0, 185.760) um; bounding box 474.444 x 185.760 um; 65,652 um2, of which the four lanes
+(132.516 x 71.280 um each) take 37,783 and the top's free area is 27,869 um2 (`runs/are_top_place_corridor.rst`).
 
 ## What is closed and what is open
 
@@ -57,13 +59,10 @@ simulations), each with a self-test on a bad input. `make signoff` is written bu
 today at the top's routing.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the top's routing: `u_scale.u_scale.u_macro/rd_out[0]` has no access point in any turned orientation (its M4 pin
-  stands 24 nm beside the macro's `VSS` strip); the floorplan needs a column in the west strip for the scale macro
-  upright. Until then the top has no routed database, GDS, extraction, ECO or sign-off run, and flat timing over
-  both levels has no top netlist to read;
-- global-route congestion of the top on its clock tree database: the trial kept removing overflow past 20 rounds
-  (`runs/are_top_route_trial.rst`);
-- the top's free-area utilization, 47.0% at the floorplan against the specification's 52%: the strips are sized
+- the top's routing: the detailed route has not converged (5,583 markers after two iterations, global-route
+  detours across the history columns, where M6 is the only horizontal layer); the top has no extraction, ECO run,
+  GDS or sign-off run, and flat timing over both levels has no top netlist to read (`runs/are_top_route_first.rst`);
+- the top's free-area utilization, 44.0% at the floorplan against the specification's 52%: the strips are sized
   from track counts and the congestion asks for more room, not less;
 - nine nets of the placed top miss the 320 ps slew limit by up to 34.4 ps, and the top after its clock tree misses
   setup by 249.1 ps at SS (on the placement before are_top_place_rows);
