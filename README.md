@@ -64,8 +64,7 @@ Open, with their records in `runs/` and `signoff/pending`:
   GDS or sign-off run, and flat timing over both levels has no top netlist to read (`runs/are_top_route_first.rst`);
 - the top's free-area utilization, 44.0% at the floorplan against the specification's 52%: the strips are sized
   from track counts and the congestion asks for more room, not less;
-- nine nets of the placed top miss the 320 ps slew limit by up to 34.4 ps, and the top after its clock tree misses
-  setup by 249.1 ps at SS (on the placement before are_top_place_rows);
+- eight nets of the placed top miss the 320 ps slew limit by up to 38.5 ps (are_top_place_corridor);
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
   the relays stand as one copy with buffers to each lane;
 - the own netlist checks on the top's netlist (`scripts/sim/`): see `runs/netlist_checks.rst` for what ran on which
