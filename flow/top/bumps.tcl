@@ -1,6 +1,6 @@
 # Bump pads on the mesh
 
-# Bumps stand on a 50 um grid, power and ground alternating. A power bump over a lane is VDD_LANE, elsewhere VDD.
+# Bumps stand on a 50 um grid, power and ground alternating. A power bump over a lane, or in the south strip with its pad reaching a lane of the south arm, is VDD_LANE; the others are VDD.
 # Each bump is a pin of its net on the M9 straps of that net under its 16 um pad, so the supply enters where the
 # package feeds it.
 set bump_pitch 50.0
@@ -16,6 +16,13 @@ foreach inst [$block getInsts] {
     lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# The west arm's east edge
+# u_lane2 and u_lane3 in the south arm had one VDD_LANE bump each by their centres, and u_lane3 read the largest drop
+# (4.48% on VDD_LANE in run are_top_first_signoff). The power bumps in the south strip under them, whose pads reach
+# the lanes' south edges, go to VDD_LANE instead of VDD: VDD carries 53 mW of the top's cells and macros against the
+# lanes' 247 mW, and keeps the three bumps of the west arm.
+set west_arm_east [lindex [lindex [lsort -integer -index 0 $lane_boxes] 0] 2]
 
 # Collect each net's M9 straps
 proc strap_boxes {net_name layer} {
@@ -75,6 +82,10 @@ for {set column 0} {$column < $columns} {incr column} {
     foreach box $lane_boxes {
       lassign $box x0 y0 x1 y1
       if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set over_lane 1
+      }
+      # A power bump in the south strip whose pad reaches a lane of the south arm feeds that lane
+      if {$x0 > $west_arm_east && $x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
         set over_lane 1
       }
     }

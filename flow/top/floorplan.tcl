@@ -13,6 +13,7 @@ set track_use 0.7
 set channel_limit 12.0
 set port_band 10.8
 set macro_channel 10.8
+set lane_mouth 5.4
 set arm_channel 4.32
 set row_halo 1.08
 set edge_margin 1.08
@@ -106,7 +107,11 @@ if {$lane_channel > $channel_limit} {
 # side, its pin rd_out[0] has no access point (the M4 pin stands 24 nm beside the macro's VSS strip, and only an M4
 # wire along the track, upright, reaches it). Its pins face west into the port band.
 set scale_column [snap_up [expr {$scale_width + $row_halo}] $lane_x_step]
-set west_strip [snap_up [expr {$port_band + $scale_column + 2 * $history_width + $macro_channel + $row_halo}] $lane_x_step]
+# Between the east history column and the lanes a strip of rows (the lane mouth) takes the descent of the nets that
+# cross the columns on M6 into the channel, the corridor and the south strip. With only the row halo there
+# (are_top_route_first), the first routing pass left 600 of its 5,583 markers in x = 65 to 67 um, the 1.3 um between
+# the column and the lanes, where M6 came down to M4 at the channel's mouth and the corridor's east end.
+set west_strip [snap_up [expr {$port_band + $scale_column + 2 * $history_width + $macro_channel + $lane_mouth}] $lane_x_step]
 puts [format "top: %d lane ports, %.1f nets/um on %s; west strip %.3f, south strip %.2f, lane channel %.2f, arm channels %.2f um" \
   $lane_ports $nets_per_um $bus_layers $west_strip $south_strip $lane_channel $arm_channel]
 
@@ -129,7 +134,10 @@ set lane_y(3) $lane_y(1)
 # beyond u_lane0 and above u_lane2 and u_lane3.
 set core_east [expr {$lane_x(3) + $lane_width}]
 set core_north [expr {$lane_y(0) + $lane_height}]
-set notch_x [expr {$lane_x(0) + $lane_width}]
+# The upper arm reaches east over the channel between u_lane1 and u_lane2, so that the channel above u_lane1 opens
+# at its east end into that channel along its full width: ending at u_lane0's edge, the two met at a corner of about
+# 1 um, where the first routing pass left 548 markers (are_top_route_first).
+set notch_x $lane_x(2)
 set notch_y [expr {$lane_y(2) + $lane_height}]
 set die_east [expr {$core_east + $edge_margin}]
 set die_north [expr {$core_north + $edge_margin}]

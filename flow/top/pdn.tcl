@@ -17,10 +17,14 @@ set supply_nets {VDD VDD_LANE VSS}
 
 # Mesh settings
 # Bumps stand 50 um apart on M8 and M9. The mesh interleaves VDD, VSS and VDD_LANE straps of 2.0 um, one of each every
-# 12 um, over the whole die, so each 16 um bump pad lies on a strap of its net in both directions and the four lanes'
+# 9 um, over the whole die, so each 16 um bump pad lies on a strap of its net in both directions and the four lanes'
 # rail is one net in metal. M7 straps of 0.544 um carry each supply down to M6.
+# 2.0 um is the widest strap that the technology allows on M8, and 1.0 um the spacing it then needs, so 9 um is the
+# densest pitch. At 12 um the first sign-off run (are_top_first_signoff) read 4.48% on VDD_LANE and 2.96% on VSS at
+# u_lane3; a grid-only run with the lanes at their 61.72 mW (ad hoc) read 3.99% and 2.76% at 12 um, and 2.09% and
+# 2.05% at 9 um with the bump assignment of the bump script.
 set mesh_width 2.0
-set mesh_pitch 12.0
+set mesh_pitch 9.0
 set mesh_spacing [expr {$mesh_pitch / 3 - $mesh_width}]
 set m7_width 0.544
 set m7_pitch 5.4
