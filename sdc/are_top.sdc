@@ -29,9 +29,12 @@ set_timing_derate -cell_delay -early 0.90 $typical_macros
 set_timing_derate -cell_delay -late 1.10 $typical_macros
 
 # Hold the test pins per mode
-# test_mode and scan_en change only between scan patterns, and mbist_en stays high for a whole BIST run.
+# test_mode and scan_en change only between scan patterns, and mbist_en stays high for a whole BIST run. In func,
+# mbist_en is left free: it reaches nothing but its synchronizer's first stage, so holding it changes no timed path,
+# and held at 0 it hid that synchronizer and the algorithm's capture behind it from the sign-off crossing search
+# (run are_top_first_signoff: mbist_en matched no crossing in any mode).
 set test_pins [dict get {
-  func  {test_mode 0 scan_en 0 mbist_en 0}
+  func  {test_mode 0 scan_en 0}
   shift {test_mode 1 scan_en 1 mbist_en 0}
   mbist {test_mode 0 scan_en 0 mbist_en 1}
   flow  {}

@@ -48,6 +48,37 @@ lib = { slow = "$lane_views/are_lane_slow.lib", typical = "$lane_views/are_lane_
 gds = "build/lane/final.gds"
 report = "build/signoff/are_lane/report.json"
 
+# Constant outputs and unread inputs of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["amax_tx_data[31]"]
+reason = "bit 31 of an amax word sits between the tensor tag and the 31-bit magnitude of the largest absolute value, and is always sent as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[16]", "prdata[18]", "prdata[19]", "prdata[21]", "prdata[23]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "every register reads 0 in bits 16 to 31 but the ID register, whose value 0x41524501 has these bits at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["amax_rx_data[31]"]
+reason = "bit 31 of an amax word is always 0 from a peer, so the receiver takes only the tag and the magnitude"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the widest writable field is eight bits, so the upper bits of a write are dropped"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the bridge takes address, direction and data in the setup phase, when psel is first seen, and holds pready low until the core answers, so the access phase's penable adds nothing it needs"
+
 # Scan is stitched by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -95,7 +126,16 @@ reason = "tester's BIST enable, through are_sync in are_mbist_ctrl"
 [[crossing]]
 scheme = "qualified"
 from = ["mbist_algo"]
+modes = ["func"]
 reason = "static while mbist_en is high; taken into are_mbist_ctrl when the synchronized enable arrives"
+
+# In mbist the SDC holds mbist_en at 1, so its synchronizer is no crossing there and the algorithm's capture has no
+# listed synchronizer to follow from; func, where mbist_en is free, judges the same structure.
+[[crossing]]
+scheme = "static"
+from = ["mbist_algo"]
+modes = ["mbist"]
+reason = "static while mbist_en is high; the structure is judged in func, where mbist_en is free"
 
 # APB bridge, pclk to clk
 [[crossing]]
