@@ -207,6 +207,12 @@ module are_tb;
   int           power_up_cycles;
   logic         close_pending;
   logic [39:0]  close_expected;
+  logic         reset_applied;
+  logic         rail_off;
+  logic         rail_off_before;
+  longint unsigned gate_edges_before;
+  logic         gate_edge_reported;
+  int           rail_off_windows;
 
   // stream monitors
   int in_transfers;
@@ -523,6 +529,32 @@ module are_tb;
       mbist_cycles <= 0;
     if (rst_n && mbist_cycles >= 4 && (in_ready || amax_rx_ready))
       fail("a stream port is ready during memory BIST");
+  end
+
+  // Isolation while the lane rail is off
+  // The power manager turns the rail off only while pwr_iso_ack is high and lowers pwr_iso_req only once the rail
+  // is back on, so both high mark it off. The clamp models then read a one from every lane output. Each clamp must
+  // still give 0, and no lane clock gate may pass an edge. The falling edge sees the rising edge's updates settled.
+  always @(negedge clk) begin
+    if (!rst_n && reset_cycles >= 3)
+      reset_applied = 1'b1;
+    rail_off = reset_applied && pwr_iso_req && pwr_iso_ack && !test_mode;
+    if (rail_off && !rail_off_before)
+      rail_off_windows++;
+    if (rail_off && rail_off_before && are_clock_gate_probe::edges != gate_edges_before
+        && !gate_edge_reported) begin
+      fail("a lane clock gate passed an edge while the lane rail was off");
+      gate_edge_reported = 1'b1;
+    end
+    if (!rail_off)
+      gate_edge_reported = 1'b0;
+    if (are_clamp_probe::leaks != 0) begin
+      fail($sformatf("clamp %s passed a lane output while the lane rail was off", are_clamp_probe::leaking_cell));
+      are_clamp_probe::leaks = 0;
+    end
+    are_clamp_probe::rail_off = rail_off;
+    gate_edges_before = are_clock_gate_probe::edges;
+    rail_off_before = rail_off;
   end
 
   // APB checks on every pclk edge
@@ -1336,6 +1368,12 @@ module are_tb;
     power_up_cycles = 0;
     close_pending = 1'b0;
     close_expected = '0;
+    reset_applied = 1'b0;
+    rail_off = 1'b0;
+    rail_off_before = 1'b0;
+    gate_edges_before = 0;
+    gate_edge_reported = 1'b0;
+    rail_off_windows = 0;
     for (int index = 0; index < AMAX_DEPTH; index++)
       return_due[index] = 0;
 
@@ -1417,6 +1455,14 @@ module are_tb;
       fail($sformatf("%0d ingress transfers, %0d beats driven", in_transfers, beats_done));
     if (in_violations + out_violations + tx_violations + rx_violations != 0)
       fail("stream protocol violations");
+
+    // isolation watched inside the design
+    // Netlist runs take their cells from the kit, so there only the ports judge isolation.
+    if (are_clamp_probe::cells == 0 || are_clock_gate_probe::gates == 0)
+      $display("lane rail off %0d times, no clamp or clock gate model in this build", rail_off_windows);
+    else
+      $display("lane rail off %0d times, watched at %0d clamp cells and %0d clock gates", rail_off_windows,
+               are_clamp_probe::cells, are_clock_gate_probe::gates);
     if (test_name == "workload")
       $display("FIGURE amax_latency_cycles %0d", latency_max);
     else

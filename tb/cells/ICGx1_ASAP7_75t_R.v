@@ -1,4 +1,15 @@
 // Clock gate cell model
+
+// Clock gate probe for the bench
+// The RTL uses this cell only for the lane clocks, so the count holds every edge that reached a lane.
+// Yosys defines SYNTHESIS and reads the plain cell, since its Verilog reader takes no package.
+`ifndef SYNTHESIS
+package are_clock_gate_probe;
+  int unsigned     gates = 0;
+  longint unsigned edges = 0;
+endpackage
+`endif
+
 module ICGx1_ASAP7_75t_R (
   input  CLK,
   input  ENA,
@@ -16,5 +27,16 @@ module ICGx1_ASAP7_75t_R (
 
   // Pass the clock
   assign GCLK = CLK & enable_latch;
+
+`ifndef SYNTHESIS
+  import are_clock_gate_probe::*;
+
+  // Count the gates and the edges they pass
+  initial
+    gates = gates + 1;
+
+  always @(posedge GCLK)
+    edges = edges + 1;
+`endif
 
 endmodule
