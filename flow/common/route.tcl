@@ -16,8 +16,7 @@ file mkdir $reports
 # sets congestion_rounds goes on to detailed routing after that many rounds of overflow removal, with what overflow
 # is left. A level that sets global_router to cugr routes with the three-dimensional router instead, which assigns
 # layers as it routes; it then goes on to detailed routing with any overflow, and skips the repair at global route,
-# whose incremental mode belongs to the other router, unless it sets cugr_repair: it then repairs on that router's
-# routes and routes every net globally again.
+# whose incremental mode belongs to the other router, leaving repair to the ECO stage.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_layer_adjustment $layer_adjustment
 pin_access
@@ -45,39 +44,6 @@ if {!$use_cugr} {
   global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
   check_placement -verbose
   global_connect
-} elseif {[info exists cugr_repair] && $cugr_repair} {
-  # Repair with the three-dimensional router's parasitics
-  # That router has no incremental mode, so after the repairs, legalized with the unchanged cells locked, every net is
-  # routed globally again; a pass takes under a minute at the top. Without this repair the top's first routed
-  # database went to the ECO stage with 1,656 slew and 73 capacitance misses and setup missed by 2.16 ns at SS
-  # (run are_top_first_signoff), since its detours were only seen after detailed routing.
-  estimate_parasitics -global_routing
-  report_corners "global route before repair"
-  set block [ord::get_db_block]
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-  }
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  global_route -use_cugr -allow_congestion -verbose
 }
 estimate_parasitics -global_routing
 report_corners "global route"

@@ -16,10 +16,6 @@ set layer_adjustment {M2-M4 0.25 M5-M7 0.05}
 # The three-dimensional router took those nets over u_lane1 on M7 in 51 s (build/exp/grt7, ad hoc).
 set global_router cugr
 
-# Repair at global route
-# The three-dimensional router's detours are seen before detailed routing, so that repair buffers them there.
-set cugr_repair 1
-
 # Detailed route iterations
 # ROUTE_ITERATIONS (make's TOP_ROUTE_ITERATIONS) sets fewer, for a first pass whose markers are left to sign-off.
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
