@@ -541,6 +541,7 @@ module are_tb;
     rail_off = reset_applied && pwr_iso_req && pwr_iso_ack && !test_mode;
     if (rail_off && !rail_off_before)
       rail_off_windows++;
+`ifndef ARE_NO_PROBES
     if (rail_off && rail_off_before && are_clock_gate_probe::edges != gate_edges_before
         && !gate_edge_reported) begin
       fail("a lane clock gate passed an edge while the lane rail was off");
@@ -554,6 +555,7 @@ module are_tb;
     end
     are_clamp_probe::rail_off = rail_off;
     gate_edges_before = are_clock_gate_probe::edges;
+`endif
     rail_off_before = rail_off;
   end
 
@@ -1458,11 +1460,15 @@ module are_tb;
 
     // isolation watched inside the design
     // Netlist runs take their cells from the kit, so there only the ports judge isolation.
+`ifdef ARE_NO_PROBES
+    $display("lane rail off %0d times, built without the clamp and clock gate probes", rail_off_windows);
+`else
     if (are_clamp_probe::cells == 0 || are_clock_gate_probe::gates == 0)
       $display("lane rail off %0d times, no clamp or clock gate model in this build", rail_off_windows);
     else
       $display("lane rail off %0d times, watched at %0d clamp cells and %0d clock gates", rail_off_windows,
                are_clamp_probe::cells, are_clock_gate_probe::gates);
+`endif
     if (test_name == "workload")
       $display("FIGURE amax_latency_cycles %0d", latency_max);
     else

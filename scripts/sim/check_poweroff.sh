@@ -41,8 +41,10 @@ if [ "$top" = build/sim/top.v ]; then
 fi
 
 # the engine testbench with the monitor beside it
+# The kit's cell models carry no clamp or clock gate probe, and Icarus cannot assign the probes' package variables,
+# so the bench is built without them; the rail monitor judges isolation here.
 echo "check-poweroff $name: compiling with Icarus"
-iverilog_filtered "$run/compile.log" -g2012 -o "$run/poweroff.vvp" -I "$run" -s are_tb -s poweroff_monitor $trace \
+iverilog_filtered "$run/compile.log" -g2012 -DARE_NO_PROBES -o "$run/poweroff.vvp" -I "$run" -s are_tb -s poweroff_monitor $trace \
   tb/are_stream_monitor.sv tb/are_tb.sv scripts/sim/poweroff_monitor.sv "$top" build/sim/lane.v \
   $CELL_MODELS $MACRO_MODELS || fail "compilation failed"
 
