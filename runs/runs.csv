@@ -16,3 +16,6 @@ are_lane_eco_reroute,2026-12-23,are_lane,6_final,184.0,0.0,14.6,0,0,3016.7,,135b
 are_top_place_corridor,2026-12-23,are_top,3_place,26.0,0.0,16.5,25561,,7350.3,46600,this commit
 are_top_cts_corridor,2026-12-23,are_top,4_cts,22.5,0.0,12.7,,,,,3091835
 are_top_route_first,2026-12-23,are_top,5_route (iterations 0 and 1),-1468.0 (global route),-211231.2 (global route),-179.5 (global route),37431 (cugr wire overflow),5583,,,this commit
+are_top_first_signoff,2026-12-23,are_top,6_final (ECO without repair; full sign-off FAIL 22 passed),-2157.3,-416700.0,-222.3,,5583,7887.8,45645 (synthesis),f3a9ca8 layout; sign-off at f31d1e7
+are_top_place_mouth,2026-12-23,are_top,3_place (cugr global route judge),-296.6 (global route),-4943.4 (global route),,22407 (cugr wire overflow),,,,dc5952f floorplan (old mesh)
+are_top_cts_mouth,2026-12-23,are_top,4_cts,23.2,0.0,-62.5,,,,,dc5952f

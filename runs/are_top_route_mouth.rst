@@ -1,0 +1,72 @@
+Top on the lane-mouth floorplan
+===============================
+
+Runs of 2026-12-23 on the frozen RTL's netlist of build/top5: ``are_top_place_mouth`` (build/top6, commit
+dc5952f's floorplan, the old mesh), ``are_top_cts_mouth`` and ``are_top_route_mouth`` (build/top7, commit dc5952f,
+``make top-place``, ``make top-cts``, ``make top-route TOP_ROUTE_ITERATIONS=20``; 4 threads to the clock tree, 8 in
+routing).
+
+Cause
+-----
+
+The first routing pass (``are_top_route_first``) left its markers where the nets that cross the history columns on M6
+come down to the rows. Binned by 20 um, 1,163 of the 5,583 markers lay at x = 60 to 80 um and y = 100 to 120 um, 606
+of them in x = 65 to 67 um, the 1.3 um between the east history column and the lanes, at the channel's mouth; 548
+lay at x = 198 to 200 um, y = 102 um, where the channel met the channel between u_lane1 and u_lane2 at a corner of
+about 1 um; and 1,300 more lay in the corridor's east end. The nets there were the history macros' read data,
+``acc_data`` and ``relay_acc_data``. The placed netlist has about 410 nets between the channel and the west strip,
+and about 800 between the west strip and the south strip.
+
+Fix
+---
+
+* A lane mouth of rows, 5.66 um wide, between the east history column and the lanes (the west strip grows from
+  65.664 to 69.984 um).
+* The upper arm of the L reaches east to u_lane2's west edge, so that the channel above u_lane1 opens into the
+  channel between u_lane1 and u_lane2 along its width.
+
+The die becomes 478.764 x 185.760 um, with the notch at (209.304, 103.680); L area 66,818 um2, free area
+29,035 um2, utilization 42.3% at the floorplan.
+
+Global route of the placement
+-----------------------------
+
+The same three-dimensional global route on each placement (ad hoc judge script, ``global_route -use_cugr``,
+ideal clocks, 0.25 adjustment on M2 to M4 and 0.05 on M5 to M7):
+
+===========================  ==============  ==============  ============
+placement                    wire overflow   SS setup WNS    FF setup WNS
+===========================  ==============  ==============  ============
+are_top_place_corridor       31,351          -1,033.4 ps     -300.6 ps
+are_top_place_mouth          22,407          -296.6 ps       -149.3 ps
+===========================  ==============  ==============  ============
+
+Clock tree
+----------
+
+``make top-cts`` on build/top7 (the new mesh leaves the placement as it was: the legalized HPWL is 466,923.7 um in
+both)::
+
+    cts: slow setup_wns 23.2, setup_tns 0.0, hold_wns 1.9, hold_tns 0.0 ps
+    cts: fast setup_wns 228.9, setup_tns 0.0, hold_wns -62.5, hold_tns -1037.2 ps
+
+Hold repair stopped with RSZ-0064 after 183 buffers, on ``u_egress.out_valid`` (-73.4 ps in its own count). The
+lanes' registers arrive 26.8 to 97.6 ps after the mean of the top's registers (56.1 to -15.5 ps on the corridor
+floorplan).
+
+Routing
+-------
+
+A repair on the three-dimensional router's routes before detailed routing (commit d6b74c5) stopped at once::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold7701/Y' and net 'net7697' at grid
+    (194655, 11685): found route to 1 pins, expected 2
+
+and was reverted (commit aa57e6e). The global route of the clock tree database then read 25,746 wire overflow
+(37,431 on the corridor floorplan) and::
+
+    global route before repair: slow setup_wns -356.7, setup_tns -6212.6, hold_wns -181.0, hold_tns -29272.1 ps
+    global route before repair: fast setup_wns 12.5, setup_tns 0.0, hold_wns -190.6, hold_tns -91157.3 ps
+
+The detailed router's iteration 0 ended with 19,966 violations in 28 minutes (28,769 in 36 minutes on the corridor
+floorplan).
