@@ -49,8 +49,9 @@ test:
 # Full sign-off from a clean checkout
 # The lane is built to GDS and its views, which the top's stages then read, and the top to GDS; both ECO stages run on
 # the way. Both sign-off runs and every own check run even after a failure, and the target fails at the end if any did.
-SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top check-scan check-scan-selftest check-poweroff \
-  check-poweroff-selftest check-mbist-netlist check-xreset
+SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top flat-timing flat-timing-selftest check-targets \
+  check-targets-selftest check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
+  check-xreset check-xreset-selftest
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views

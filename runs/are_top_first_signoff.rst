@@ -53,7 +53,7 @@ check-mbist-netlist    PASS    BIST passes on the netlist and finds the planted 
 check-xreset           PASS    no control output unknown after reset
 check-targets          FAIL    standard cells fill 39.1% of the top's free area, against 52% at the start
 flat-timing            FAIL    setup -2,157.3 ps at SS and hold -222.3 ps at FF in func; mbist at FF not read
-check-poweroff         FAIL    the RTL top passed; the netlist run did not compile (the bench was being edited)
+check-poweroff         PASS    RTL top and netlist: rail off for 201 cycles, 0 unknown events, bench passes after
 =====================  ======  ==============================================================================
 
 Recorded run
@@ -92,4 +92,6 @@ the lanes at 61.72 mW: 3.99% to 2.09% on VDD_LANE and 2.76% to 2.05% on VSS, ad 
 The two surviving mutants leave a clamp bit of u_lane0 open and the lanes' clock gate enabled, and neither changes
 an output of the bench. Commit 90316fd adds probes in the clamp and clock gate cell models that the bench reads while
 the lane rail is off; the mutant check then caught 30 of 30 and 20 of 20 (build/tbmut/mutants). Icarus could not
-build the bench with the probes, so the power-off check builds it without them (commit c8feed7).
+build the bench with the probes, so the power-off check builds it without them (commit c8feed7). Its first run on
+this netlist had stopped in compilation while the bench was being edited; the repeat passed on the RTL top and on
+the netlist (1,492 s for the netlist).

@@ -10,9 +10,11 @@ for 850 MHz.
 ![Placed top level: the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_place.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
-run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top is placed on its corridor floorplan
-(+26.0 ps placed WNS), has a clock tree (+22.5 ps SS, +215.7 ps FF, hold +12.7 ps) and a first, unconverged
-detailed route with 5,583 markers (`runs/are_top_route_first.rst`); it has no GDS and no full sign-off run yet.
+run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top has a first routed database, a GDS and a full,
+recorded sign-off run on the corridor floorplan: **SIGNOFF FAIL, 22 passed**, with routing, DRC, LVS, slack,
+electrical, clocks and IR drop failing, each listed in `signoff/pending` (`runs/are_top_first_signoff.rst`). Its
+route had not converged (5,583 markers) and was not repaired. A second floorplan, with a lane mouth of rows beside
+the history columns, cut the global-route overflow by 29% and is being routed (`runs/are_top_route_mouth.rst`).
 
 ## Targets and results
 
@@ -22,7 +24,7 @@ detailed route with 5,583 markers (`runs/are_top_route_first.rst`); it has no GD
 | Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | sign-off `bench`, e7c9326 |
 | Bench runs on RTL | all pass | 12 of 12 | sign-off `bench`, e7c9326 |
 | Coverage of lines and branches (top bench) | 90% each | 98.5%, 96.5% | sign-off `coverage`, e7c9326 |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants`, e7c9326 |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (28 of 30 before the isolation probes) | sign-off `mutants`, 90316fd (build/tbmut/mutants); are_top_rec at f31d1e7 |
 | Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 872f014 |
 | Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
 | Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
@@ -32,43 +34,58 @@ detailed route with 5,583 markers (`runs/are_top_route_first.rst`); it has no GD
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
 | Top detailed route, markers | none | 5,583 after two iterations (global route -1,468 ps at SS) | are_top_route_first |
+| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -2,157 ps at SS, hold -222 ps at FF (unrepaired route) | are_top_rec, f31d1e7; flat timing agrees |
+| Top slew and capacitance | Liberty's and the SDC's limits | 1,656 slew and 73 capacitance misses at SS | are_top_rec |
+| Top port registers' clock arrival | within 58.8 ps of their mean | 224.8 ps | are_top_rec |
+| Top static IR drop at 1x (top share) | 2.0% | VDD_LANE 4.48%, VSS 2.96%, VDD 2.80% | are_top_rec; 2.09% and 2.05% grid-only with the mesh of dc5952f |
+| Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
 | Top free-area utilization | 52% start | 44.0% at the floorplan, 47.8% placed (cells and macros) | are_top_place_corridor |
 | SLVT share of placed cells | at most 35% | lane 23.7%, top 5.8% | lane final, are_top_place_rows |
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
 | Cells (engine) | about 119,000 | 131,483 after synthesis (day one); 139,601 placed (top 47,253, lanes 4 x 23,087) | runs/cell_count.rst; `make check-targets-trial` on are_top_place_rows |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top not run | lane sign-off, 872f014 |
+| Own checks on the top's final netlist | pass | scan flush, memory BIST, reset and four-state power-off PASS; flat timing FAIL (slack, as sign-off); targets FAIL (free-area utilization 39.1% of cells) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff`, `flat-timing`, `check-targets` on build/top5 (runs/are_top_first_signoff.rst) |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF FAIL (22 passed) | lane sign-off, 872f014; are_top_rec, f31d1e7 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
 stage (flow commit 135b548, sign-off at 872f014); the lane's flat timing (`make flat-timing-lane`) gives the same worst slacks.
 
-Top outline as placed: the L with vertices (0, 0), (474.444, 0), (474.444, 103.680), (200.556, 103.680),
-(200.556, 185.760), (0, 185.760) um; bounding box 474.444 x 185.760 um; 65,652 um2, of which the four lanes
-(132.516 x 71.280 um each) take 37,783 and the top's free area is 27,869 um2 (`runs/are_top_place_corridor.rst`).
+Top outline of the signed-off database (corridor floorplan): the L with vertices (0, 0), (474.444, 0),
+(474.444, 103.680), (200.556, 103.680), (200.556, 185.760), (0, 185.760) um; bounding box 474.444 x 185.760 um, which
+sign-off reports as `die_area_um2` = 88,133; 65,652 um2 of L, of which the four lanes (132.516 x 71.280 um each) take
+37,783 and the top's free area is 27,869 um2. The lane-mouth floorplan (commit dc5952f) widens the west strip by
+4.32 um and moves the notch to (209.304, 103.680): bounding box 478.764 x 185.760 um, 66,818 um2 of L, free area
+29,035 um2, 42.3% at the floorplan.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model (`model/`), the RTL of every unit at full size (`rtl/`,
 frozen), the self-checking bench (`tb/`) with the twelve runs of the design review, the unit benches
 (`tests/unit/`), the constraints of both levels in the three modes (`sdc/`), the UPF (`upf/`), the lane's flow from
-synthesis to GDS and hand-off views, the top's flow through placement and its clock tree stage, the early sign-off
-of both levels, and the project's own checks (`scripts/`: floorplan and targets, flat timing, netlist
-simulations), each with a self-test on a bad input. `make signoff` is written but was not run end to end: it stops
-today at the top's routing.
+synthesis to GDS and hand-off views, the top's flow to GDS, a full recorded sign-off run of each level, and the
+project's own checks (`scripts/`: floorplan and targets, flat timing, netlist simulations), each with a self-test on
+a bad input. `make signoff` is written but was not run end to end.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the top's routing: the detailed route has not converged (5,583 markers after two iterations, global-route
-  detours across the history columns, where M6 is the only horizontal layer); the top has no extraction, ECO run,
-  GDS or sign-off run, and flat timing over both levels has no top netlist to read (`runs/are_top_route_first.rst`);
-- the top's free-area utilization, 44.0% at the floorplan against the specification's 52%: the strips are sized
-  from track counts and the congestion asks for more room, not less;
-- eight nets of the placed top miss the 320 ps slew limit by up to 38.5 ps (are_top_place_corridor);
+- the top's routing: the first route did not converge (5,583 markers after two iterations), and the ECO stage ran
+  without repair, so routing, DRC, LVS, slack and the electrical limits fail (`runs/are_top_first_signoff.rst`);
+  the lane-mouth floorplan is routed again (`runs/are_top_route_mouth.rst`), and its ECO, GDS and sign-off are not
+  run yet;
+- the ECO stage repairs by clearing every signal wire and routing again, which at the top costs a whole detailed
+  route; a repair on the global route failed on the three-dimensional router's routes (RSZ-0074);
+- the port registers' clock arrival (224.8 ps from their mean on the first route, against 58.8 ps) and the lanes'
+  arrival 27 to 98 ps after the top's registers: the tree does not balance the port band on its own;
+- the IR drop above the lanes: 4.48% on VDD_LANE on the first route; the denser mesh and the bump change of commit
+  dc5952f reach about 2.1% grid-only, still over 2%;
+- the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
+  are sized from track counts and the congestion asks for more room, not less;
+- on the lane-mouth floorplan the clock tree stage left hold at -62.5 ps at FF (RSZ-0064 on `u_egress.out_valid`);
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
   the relays stand as one copy with buffers to each lane;
-- the own netlist checks on the top's netlist (`scripts/sim/`): see `runs/netlist_checks.rst` for what ran on which
-  netlist; the top's final netlist does not exist yet;
+- the bench's isolation probes live in the clamp and clock gate cell models, so they watch only builds with those
+  models; the netlist simulations take the kit's cells and judge isolation at the ports and with the rail monitor;
 - the scan chains' last flops are datapath flops without reset, so `scan_out` is unknown in functional mode on
   the netlists until scan data is shifted in; the reset check reports it as a note.
 
@@ -92,7 +109,7 @@ line `ci: N passed, N failed`.
 | `make lane-place`, `make lane-timing` | the lane from synthesis to placement, and its placed timing |
 | `make lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the lane's back end, GDS and hand-off views |
 | `make top-synth`, `make top-place`, `make top-timing` | the top, with the lanes as hardened blocks |
-| `make top-cts`, `top-route`, `top-eco`, `top-final` | the top's back end to GDS (routing stops in pin access today) |
+| `make top-cts`, `top-route`, `top-eco`, `top-final` | the top's back end to GDS (`TOP_ROUTE_ITERATIONS` caps detailed routing, `TOP_ECO_REPAIR=0` leaves repair out) |
 | `make flat-timing`, `make check-targets` (and `-selftest`) | flat timing over both levels' final netlists, and the targets that sign-off does not measure |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, then the own checks |
 | `make check-scan`, `check-poweroff`, `check-mbist-netlist`, `check-xreset` | the project's own netlist simulations |
