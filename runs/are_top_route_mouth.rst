@@ -54,6 +54,13 @@ Hold repair stopped with RSZ-0064 after 183 buffers, on ``u_egress.out_valid`` (
 lanes' registers arrive 26.8 to 97.6 ps after the mean of the top's registers (56.1 to -15.5 ps on the corridor
 floorplan).
 
+The clock arrivals of the tree database, read with sign-off's own measure (``::clock_arrival::latencies``, placement
+parasitics, slow corner, ad hoc), spread from 476 to 615 ps over the top's 9,961 registers, mean 514 ps. The port
+registers share that spread: ``u_ingress.port_data`` 479 to 543 ps, ``u_egress.out_word`` 499 to 615 ps (mean 546),
+``u_amax.amax_tx_data`` 495 to 505 ps. Their arrival must lie within 58.8 ps of their mean, so the tree misses the
+clocks check before routing adds its own spread (224.8 ps on the first route). The next tree needs the port band's
+registers on a balanced branch of their own.
+
 Routing
 -------
 
@@ -68,5 +75,20 @@ and was reverted (commit aa57e6e). The global route of the clock tree database t
     global route before repair: slow setup_wns -356.7, setup_tns -6212.6, hold_wns -181.0, hold_tns -29272.1 ps
     global route before repair: fast setup_wns 12.5, setup_tns 0.0, hold_wns -190.6, hold_tns -91157.3 ps
 
-The detailed router's iteration 0 ended with 19,966 violations in 28 minutes (28,769 in 36 minutes on the corridor
-floorplan).
+The detailed router ran all 21 iterations that ``TOP_ROUTE_ITERATIONS=20`` allows, in 2 hours 2 minutes on 8 threads
+(peak 25.7 GB), and wrote build/top7/5_route.odb with 668,206 um of wire:
+
+=========  ==========  =========  ==========
+iteration  markers     iteration  markers
+=========  ==========  =========  ==========
+0          19,966      5          66
+1          2,680       6          28
+2          2,059       7 to 8     19
+3          154         9 to 11    9, 6, 6
+4          91          12 to 20   5
+=========  ==========  =========  ==========
+
+On the corridor floorplan iteration 0 had left 28,769 and the pass of two iterations 5,583. The five markers left
+are metal spacing: two on M4 where the two history macros of a column meet (x = 38.08 and 48.90 um, y = 99.55 um)
+and three on M2 and M4 against u_lane0's and u_lane1's west edge (x = 71.28 um). check_antennas found no
+violation.

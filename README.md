@@ -14,7 +14,8 @@ run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top has a first 
 recorded sign-off run on the corridor floorplan: **SIGNOFF FAIL, 22 passed**, with routing, DRC, LVS, slack,
 electrical, clocks and IR drop failing, each listed in `signoff/pending` (`runs/are_top_first_signoff.rst`). Its
 route had not converged (5,583 markers) and was not repaired. A second floorplan, with a lane mouth of rows beside
-the history columns, cut the global-route overflow by 29% and is being routed (`runs/are_top_route_mouth.rst`).
+the history columns, cut the global-route overflow by 29%, and its detailed route converged to 5 markers in 21
+iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed off yet.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ the history columns, cut the global-route overflow by 29% and is being routed (`
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | 5,583 after two iterations (global route -1,468 ps at SS) | are_top_route_first |
+| Top detailed route, markers | none | 5 after 21 iterations on the lane-mouth floorplan (5,583 after two on the corridor floorplan) | are_top_route_mouth, dc5952f; are_top_route_first |
 | Top routed setup and hold WNS, every mode and corner | at least 0 | setup -2,157 ps at SS, hold -222 ps at FF (unrepaired route) | are_top_rec, f31d1e7; flat timing agrees |
 | Top slew and capacitance | Liberty's and the SDC's limits | 1,656 slew and 73 capacitance misses at SS | are_top_rec |
 | Top port registers' clock arrival | within 58.8 ps of their mean | 224.8 ps | are_top_rec |
@@ -71,8 +72,8 @@ a bad input. `make signoff` is written but was not run end to end.
 Open, with their records in `runs/` and `signoff/pending`:
 - the top's routing: the first route did not converge (5,583 markers after two iterations), and the ECO stage ran
   without repair, so routing, DRC, LVS, slack and the electrical limits fail (`runs/are_top_first_signoff.rst`);
-  the lane-mouth floorplan is routed again (`runs/are_top_route_mouth.rst`), and its ECO, GDS and sign-off are not
-  run yet;
+  the lane-mouth floorplan's route has 5 spacing markers left (where the history macros of a column meet, and at
+  the lanes' west edge), and its repair and sign-off are not run yet (`runs/are_top_route_mouth.rst`);
 - the ECO stage repairs by clearing every signal wire and routing again, which at the top costs a whole detailed
   route; a repair on the global route failed on the three-dimensional router's routes (RSZ-0074);
 - the port registers' clock arrival (224.8 ps from their mean on the first route, against 58.8 ps) and the lanes'
