@@ -92,3 +92,45 @@ On the corridor floorplan iteration 0 had left 28,769 and the pass of two iterat
 are metal spacing: two on M4 where the two history macros of a column meet (x = 38.08 and 48.90 um, y = 99.55 um)
 and three on M2 and M4 against u_lane0's and u_lane1's west edge (x = 71.28 um). check_antennas found no
 violation.
+
+ECO and GDS
+-----------
+
+``make top-final TOP_ECO_REPAIR=0`` (build/top7) filled the rows, extracted the route and wrote the netlist, the
+SPEF of each corner and a GDS merged with the lane's in 8 minutes. The picture runs/are_top_route.png
+(``make top-image-route``) shows its final DEF. On the extracted route::
+
+    eco before repair: slow setup_wns -520.7, setup_tns -13446.1, hold_wns -161.7, hold_tns -14885.8 ps
+    eco before repair: fast setup_wns -92.1, setup_tns -192.5, hold_wns -205.0, hold_tns -76136.0 ps
+    eco: found setup, 203, hold, 1291, slew, 1603, capacitance, 55
+
+against -2,157.3 ps and 1,079 setup endpoints on the corridor floorplan's route. No repair has run on it, since the
+ECO stage's repair routes every signal net again (about two hours here). The IR feed points were written again from
+this database (``make top-sources``): 3 bumps on VDD, 10 on VDD_LANE and 13 on VSS.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/are_top.toml --only placement,grid,parasitics,slack,clocks,electrical,ir,routing,lvs,macros``
+on build/top7 (run ``top7_partial``, so no verdict) and ``make flat-timing`` on its netlist:
+
+===================  ================================  ================================
+item                 corridor route (are_top_rec)      lane-mouth route (top7_partial)
+===================  ================================  ================================
+setup, SS            -2,157 ps, 1,027 endpoints        -520.7 ps, 219 endpoints
+setup, FF            -1,481 ps                         -92.1 ps
+hold, FF             -222.3 ps, 1,526 endpoints        -196.9 ps, 1,268 endpoints
+slew misses, SS      1,656 (worst 3.12 ns)             1,557 (worst 2.44 ns)
+port register skew   224.8 ps, 612 of 812 over         232.6 ps, 180 of 812 over
+IR drop VDD_LANE     4.48%                             2.23%
+IR drop VSS          2.96%                             2.19%
+IR drop VDD          2.80%                             3.97% at (365.5, 30.0) um
+LVS                  172 shorts                        clean
+===================  ================================  ================================
+
+Placement, grid, parasitics and macros pass. LVS reports only that the pending row ``are_top:lvs``, written for the
+recorded run, has nothing left under it. The flat timing agrees on setup (-520.7 ps at SS, -92.1 ps at FF) and reads
+hold -154.4 ps at SS and -196.9 ps at FF (shift mode).
+
+The VDD drop moved to the south strip under u_lane3. With the power bumps of the south arm on VDD_LANE, the cells
+there are fed over the mesh from the bump at (125, 25) um, so the next grid keeps a VDD bump under the south arm.

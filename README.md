@@ -7,7 +7,7 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Placed top level: the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_place.png)
+![Routed top level on the lane-mouth floorplan (build/top7, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
 run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top has a first routed database, a GDS and a full,
@@ -46,6 +46,7 @@ iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed 
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
 | Cells (engine) | about 119,000 | 131,483 after synthesis (day one); 139,601 placed (top 47,253, lanes 4 x 23,087) | runs/cell_count.rst; `make check-targets-trial` on are_top_place_rows |
+| Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; LVS clean | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
 | Own checks on the top's final netlist | pass | scan flush, memory BIST, reset and four-state power-off PASS; flat timing FAIL (slack, as sign-off); targets FAIL (free-area utilization 39.1% of cells) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff`, `flat-timing`, `check-targets` on build/top5 (runs/are_top_first_signoff.rst) |
 | Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF FAIL (22 passed) | lane sign-off, 872f014; are_top_rec, f31d1e7 |
 
@@ -78,8 +79,9 @@ Open, with their records in `runs/` and `signoff/pending`:
   route; a repair on the global route failed on the three-dimensional router's routes (RSZ-0074);
 - the port registers' clock arrival (224.8 ps from their mean on the first route, against 58.8 ps) and the lanes'
   arrival 27 to 98 ps after the top's registers: the tree does not balance the port band on its own;
-- the IR drop above the lanes: 4.48% on VDD_LANE on the first route; the denser mesh and the bump change of commit
-  dc5952f reach about 2.1% grid-only, still over 2%;
+- the IR drop: 4.48% on VDD_LANE on the first route; with the denser mesh and the bump change of commit dc5952f
+  the lane-mouth route reads 2.23% on VDD_LANE and 2.19% on VSS, but 3.97% on VDD in the south strip under u_lane3,
+  which lost its VDD bumps;
 - the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
   are sized from track counts and the congestion asks for more room, not less;
 - on the lane-mouth floorplan the clock tree stage left hold at -62.5 ps at FF (RSZ-0064 on `u_egress.out_valid`);
