@@ -125,10 +125,11 @@ port register skew   224.8 ps, 612 of 812 over         232.6 ps, 180 of 812 over
 IR drop VDD_LANE     4.48%                             2.23%
 IR drop VSS          2.96%                             2.19%
 IR drop VDD          2.80%                             3.97% at (365.5, 30.0) um
+routing              1,135 shorts, 35 of 39 items      5 metal spacing markers, no short
 LVS                  172 shorts                        clean
 ===================  ================================  ================================
 
-Placement, grid, parasitics and macros pass. LVS reports only that the pending row ``are_top:lvs``, written for the
+Placement, grid, parasitics and macros pass. DRC was not run on this GDS. LVS reports only that the pending row ``are_top:lvs``, written for the
 recorded run, has nothing left under it. The flat timing agrees on setup (-520.7 ps at SS, -92.1 ps at FF) and reads
 hold -154.4 ps at SS and -196.9 ps at FF (shift mode).
 
