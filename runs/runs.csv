@@ -20,3 +20,4 @@ are_top_first_signoff,2026-12-23,are_top,6_final (ECO without repair; full sign-
 are_top_place_mouth,2026-12-23,are_top,3_place (cugr global route judge),-296.6 (global route),-4943.4 (global route),,22407 (cugr wire overflow),,,,dc5952f floorplan (old mesh)
 are_top_cts_mouth,2026-12-23,are_top,4_cts,23.2,0.0,-62.5,,,,,dc5952f
 are_top_route_mouth,2026-12-23,are_top,5_route (21 iterations),-356.7 (global route),-6212.6 (global route),-190.6 (global route),25746 (cugr wire overflow),5,,,dc5952f
+are_top_final_mouth,2026-12-23,are_top,6_final (ECO without repair; partial sign-off top7_partial),-520.7,-13020.0,-196.9,,5,7745.5,,dc5952f

@@ -58,8 +58,8 @@ Top outline of the signed-off database (corridor floorplan): the L with vertices
 (474.444, 103.680), (200.556, 103.680), (200.556, 185.760), (0, 185.760) um; bounding box 474.444 x 185.760 um, which
 sign-off reports as `die_area_um2` = 88,133; 65,652 um2 of L, of which the four lanes (132.516 x 71.280 um each) take
 37,783 and the top's free area is 27,869 um2. The lane-mouth floorplan (commit dc5952f) widens the west strip by
-4.32 um and moves the notch to (209.304, 103.680): bounding box 478.764 x 185.760 um, 66,818 um2 of L, free area
-29,035 um2, 42.3% at the floorplan.
+4.32 um and moves the notch to (209.304, 103.680): bounding box 478.764 x 185.760 um (`die_area_um2` = 88,935 in run top7_partial), 66,818 um2 of L,
+free area 29,035 um2, 42.3% at the floorplan.
 
 ## What is closed and what is open
 
