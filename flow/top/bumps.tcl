@@ -1,6 +1,6 @@
 # Bump pads on the mesh
 
-# Bumps stand on a 50 um grid, power and ground alternating. A power bump over a lane, or in the south strip with its pad reaching a lane of the south arm, is VDD_LANE; the others are VDD.
+# Bumps stand on a 50 um grid, power and ground alternating. A power bump over a lane, or in the south strip with its pad reaching a lane of the south arm away from the arm's centre, is VDD_LANE; the others are VDD.
 # Each bump is a pin of its net on the M9 straps of that net under its 16 um pad, so the supply enters where the
 # package feeds it.
 set bump_pitch 50.0
@@ -23,6 +23,21 @@ foreach inst [$block getInsts] {
 # the lanes' south edges, go to VDD_LANE instead of VDD: VDD carries 53 mW of the top's cells and macros against the
 # lanes' 247 mW, and keeps the three bumps of the west arm.
 set west_arm_east [lindex [lindex [lsort -integer -index 0 $lane_boxes] 0] 2]
+
+# The south arm's centre keeps a VDD bump
+# With every power bump of the south strip under the south arm on VDD_LANE, the top's cells under u_lane3 were fed
+# over the mesh from the bump at x = 125 um, and VDD read 3.97% at (365.5, 30.0) um (run top7_partial). The power
+# bump of the south strip nearest the arm's centre stays on VDD.
+set arm_west {}
+set arm_east {}
+foreach box $lane_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$x0 > $west_arm_east} {
+    lappend arm_west $x0
+    lappend arm_east $x1
+  }
+}
+set arm_centre [expr {([tcl::mathfunc::min {*}$arm_west] + [tcl::mathfunc::max {*}$arm_east]) / 2}]
 
 # Collect each net's M9 straps
 proc strap_boxes {net_name layer} {
@@ -85,7 +100,8 @@ for {set column 0} {$column < $columns} {incr column} {
         set over_lane 1
       }
       # A power bump in the south strip whose pad reaches a lane of the south arm feeds that lane
-      if {$x0 > $west_arm_east && $x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
+      if {$x0 > $west_arm_east && $x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1 &&
+          ($y > $y0 || abs($x - $arm_centre) > $pitch / 2)} {
         set over_lane 1
       }
     }

@@ -172,13 +172,17 @@ set column_x(0) [expr {$core_x + $port_band + $scale_column}]
 set column_x(1) [expr {$column_x(0) + $history_width + $macro_channel}]
 set column_orientation(0) MY
 set column_orientation(1) R0
-set column_bottom [expr {floor(($core_north - $row_halo - 2 * $history_height) / $track_grid) * $track_grid}]
+# The two macros of a column stand apart by a gap. Abutted (are_top_route_mouth), the router left an M4 spacing
+# marker between the facing pins across the seam in each column, through the last nine iterations. The gap is a
+# whole number of M4 tracks, so the upper macro's pins stay on theirs.
+set history_gap 0.576
+set column_bottom [expr {floor(($core_north - $row_halo - 2 * $history_height - $history_gap) / $track_grid) * $track_grid}]
 if {$column_bottom - $core_y < 10.0} {
   error "top: the corridor under the history columns is under 10 um"
 }
 foreach inst $history_macros position {0 1 2 3} {
   set column [expr {$position / 2}]
-  set macro_y [expr {$column_bottom + ($position % 2) * $history_height}]
+  set macro_y [expr {$column_bottom + ($position % 2) * ($history_height + $history_gap)}]
   place_macro -macro_name [$inst getName] -location [list $column_x($column) $macro_y] \
     -orientation $column_orientation($column) -exact
   $inst setPlacementStatus FIRM
