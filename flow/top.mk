@@ -145,7 +145,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/common/route.tcl flow/top/
 # Repair of what extracted timing finds at both corners, then fill
 top-eco: $(TOP_BUILD)/6_eco.odb
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb flow/common/eco.tcl flow/top/eco.tcl
-	$(TOP_ROUTE_ENV) $(if $(TOP_ECO_REPAIR),ECO_REPAIR=$(TOP_ECO_REPAIR)) $(TOP_ROUTE_OPENROAD) \
+	$(TOP_ROUTE_ENV) $(if $(TOP_ECO_REPAIR),ECO_REPAIR=$(TOP_ECO_REPAIR)) \
+	  $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) $(TOP_ROUTE_OPENROAD) \
 	  -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
