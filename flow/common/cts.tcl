@@ -64,10 +64,113 @@ foreach inst [$block getInsts] {
   puts "cts: [$gate getName] moved beside [$inst getName]/$block_clock_pin"
 }
 
+# Put a root buffer on the sink nearest the sinks' centroid and move the sinks onto its net
+# The centroid itself may fall on a macro.
+proc add_clock_root {name net_name clock_net sinks} {
+  global clock_buffer
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  set nearest_distance -1
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest_distance $distance
+      set root_x $x
+      set root_y $y
+    }
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $clock_net
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set microns [$block getDbUnitsPerMicron]
+  puts [format "cts: %d sinks on %s, root at (%.1f, %.1f) um" [llength $sinks] $net_name \
+    [expr {double($root_x) / $microns}] [expr {double($root_y) / $microns}]]
+  return $root
+}
+
+# Split the clock into register trees for the west strip, the channel and the south strip, and a tree of the lanes'
+# clock gates
+# Built as one tree, the registers' root stands at the centre of their bounding box, the lanes' corner, and the
+# branch to the west strip leaves it through the channel above u_lane1, whose detours at global route spread the
+# west strip's clock arrivals over 600 ps. Each region's registers, and the lanes' clock gates, get a root buffer of
+# their own instead, driven straight from the clock port's net. The roots are balanced once the trees are built.
+set tree_nets {}
+set region_roots {}
+set region_sinks {}
+if {[info exists register_tree_west_edge]} {
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set gate_pins {}
+  dict for {inst gate} $block_gates {
+    lappend gate_pins [$gate findITerm $gate_clock_pin]
+  }
+  set west_edge [expr {round($register_tree_west_edge * [$block getDbUnitsPerMicron])}]
+  set channel_floor [expr {round($register_tree_channel_floor * [$block getDbUnitsPerMicron])}]
+  foreach region {west channel south} {
+    dict set region_sinks $region {}
+  }
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm in $gate_pins} {
+      continue
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    if {$x < $west_edge} {
+      dict lappend region_sinks west $iterm
+    } elseif {$y >= $channel_floor} {
+      dict lappend region_sinks channel $iterm
+    } else {
+      dict lappend region_sinks south $iterm
+    }
+  }
+  dict for {region sinks} $region_sinks {
+    if {![llength $sinks]} {
+      error "cts: no registers in the $region region"
+    }
+    dict set region_roots $region [add_clock_root clkroot_$region clk_regs_$region $clock_net $sinks]
+    lappend tree_nets clk_regs_$region
+  }
+  if {[llength $gate_pins]} {
+    dict set region_roots gates [add_clock_root clkroot_gates clk_gates $clock_net $gate_pins]
+    lappend tree_nets clk_gates
+  }
+
+  # List the other clocks' nets too, since the tree builder builds only the listed nets
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne $clock_net} {
+        lappend tree_nets [[$bterm getNet] getName]
+      }
+    }
+  }
+}
+
 # Build the tree
-# Dummy loads are left out: with both corners loaded the tree builder finds no master for them (CTS-0118).
+# Dummy loads are left out: with both corners loaded the tree builder finds no master for them (CTS-0118). With
+# split registers the port's net is left to the long-wire repair, so that its wire to the west root stays in the
+# strips.
+set tree_options {}
+if {[llength $tree_nets]} {
+  set tree_options [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$tree_options
 
 # Collect the tree's leaf buffers with their places
 set leaves {}
@@ -173,6 +276,82 @@ proc prune_branch {net} {
     odb::dbNet_destroy $net
     set net $upper
   }
+}
+
+# Slow-corner lateness of each root: the mean clock arrival at its registers, or for the clock gates the mean of
+# the lanes' pin arrivals plus their trees
+proc root_lateness {region_sinks} {
+  global block_gates block_clock_pin
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set lateness {}
+  dict for {region sinks} $region_sinks {
+    set sum 0.0
+    foreach iterm $sinks {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {![dict exists $arrivals $name]} {
+        error "cts: no clock arrival at $name"
+      }
+      set sum [expr {$sum + [dict get $arrivals $name]}]
+    }
+    dict set lateness $region [expr {$sum / [llength $sinks]}]
+  }
+  if {[dict size $block_gates]} {
+    set sum 0.0
+    dict for {inst gate} $block_gates {
+      set pin_arrival [get_property [get_pins [$inst getName]/$block_clock_pin] arrival_max_rise]
+      set sum [expr {$sum + $pin_arrival + [liberty_tree_delay [[$inst getMaster] getName] $block_clock_pin]}]
+    }
+    dict set lateness gates [expr {$sum / [dict size $block_gates]}]
+  }
+  return $lateness
+}
+
+# Balance the split trees with buffers ahead of the earlier roots
+# Each root but the latest takes one buffer at a time between the clock net and itself, for as long as that brings
+# it nearer the latest.
+if {[dict size $region_roots]} {
+  set_propagated_clock [all_clocks]
+  set buffer_master [[ord::get_db] findMaster $clock_buffer]
+  set lateness [root_lateness $region_sinks]
+  set target [tcl::mathfunc::max {*}[dict values $lateness]]
+  dict for {region root} $region_roots {
+    set gap [expr {$target - [dict get $lateness $region]}]
+    set start $gap
+    lassign [$root getLocation] root_x root_y
+    set stages 0
+    while {$gap > 0 && $stages < $register_tree_max_stages} {
+      set root_input [$root findITerm A]
+      set upper_net [$root_input getNet]
+      set stage [odb::dbInst_create $block $buffer_master clkdelay_${region}_$stages]
+      $stage setLocation $root_x $root_y
+      $stage setPlacementStatus PLACED
+      [$stage findITerm A] connect $upper_net
+      set stage_net [odb::dbNet_create $block clkdelaynet_${region}_$stages]
+      $stage_net setSigType CLOCK
+      [$stage findITerm Y] connect $stage_net
+      $root_input disconnect
+      $root_input connect $stage_net
+      estimate_parasitics -placement
+      set next [expr {$target - [dict get [root_lateness $region_sinks] $region]}]
+      if {abs($next) >= abs($gap)} {
+        $root_input disconnect
+        $root_input connect $upper_net
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
+        estimate_parasitics -placement
+        break
+      }
+      set gap $next
+      incr stages
+    }
+    puts [format "cts: %s root %d buffers later; %.1f ps before the latest root, %.1f ps at first" $region $stages \
+      $gap $start]
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # Balance each hardened block against the registers

@@ -23,3 +23,11 @@ set hold_margin 15
 
 # Setup repair passes, as at placement
 set setup_repair_options {-max_passes 3}
+
+# Register tree regions in um
+# Registers west of the lanes' west edge form the west tree, those east of it and above u_lane1's top edge the
+# channel's tree, and the rest the south strip's. An earlier root takes at most this many buffers to meet the latest.
+set clock_port clk
+set register_tree_west_edge 71.0
+set register_tree_channel_floor 103.7
+set register_tree_max_stages 24
