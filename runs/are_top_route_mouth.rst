@@ -97,7 +97,7 @@ ECO and GDS
 -----------
 
 ``make top-final TOP_ECO_REPAIR=0`` (build/top7) filled the rows, extracted the route and wrote the netlist, the
-SPEF of each corner and a GDS merged with the lane's in 8 minutes. The picture runs/are_top_route.png
+SPEF of each corner and a GDS merged with the lane's in 8 minutes. The picture runs/are_top_route.png (since replaced by the route of are_top_route_gap)
 (``make top-image-route``) shows its final DEF. On the extracted route::
 
     eco before repair: slow setup_wns -520.7, setup_tns -13446.1, hold_wns -161.7, hold_tns -14885.8 ps

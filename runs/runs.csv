@@ -21,3 +21,10 @@ are_top_place_mouth,2026-12-23,are_top,3_place (cugr global route judge),-296.6 
 are_top_cts_mouth,2026-12-23,are_top,4_cts,23.2,0.0,-62.5,,,,,dc5952f
 are_top_route_mouth,2026-12-23,are_top,5_route (21 iterations),-356.7 (global route),-6212.6 (global route),-190.6 (global route),25746 (cugr wire overflow),5,,,dc5952f
 are_top_final_mouth,2026-12-23,are_top,6_final (ECO without repair; partial sign-off top7_partial),-520.7,-13020.0,-196.9,,5,7745.5,,dc5952f
+are_lane_rebuild,2026-12-23,are_lane,6_final (rebuilt from synthesis; sign-off PASS 27 passed),184.0,0.0,14.6,0,0,3016.7,,94b2b95 flow
+are_lane_eco_incremental,2026-12-24,are_lane,6_final (ECO stage routing only changed nets; sign-off PASS 27 passed),178.7,0.0,14.9,0,0,3016.7,,2213474
+are_top_cts_gap,2026-12-23,are_top,4_cts,20.2,0.0,12.7,,,,,3789882
+are_top_route_gap,2026-12-24,are_top,5_route (iteration 20),-364.5 (global route),-10720.4 (global route),-176.6 (global route),25011 (cugr wire overflow),2,,,3789882
+are_top_final_gap,2026-12-24,are_top,6_final (ECO without repair; partial sign-off top_gap_partial),-568.5,-31085.7,-222.8,,2,7840.5,,3789882
+are_top_eco_gap,2026-12-24,are_top,6_eco with repair (stopped in hold repair after 49 min; no database),-291.0 (after setup repair),,-14.7 (hold repair's own count),,,,,2213474
+are_top_cts_regions,2026-12-24,are_top,4_cts (regional roots; ad hoc global route judge),-523.3 (global route),-17941 (global route),-123.6 (global route),24125 (cugr wire overflow),,,,435ea08

@@ -7,7 +7,7 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level on the lane-mouth floorplan (build/top7, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level with the history macros apart (run are_top_route_gap, build/top_norepair, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
 run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top has a first routed database, a GDS and a full,
@@ -27,14 +27,14 @@ iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed 
 | Coverage of lines and branches (top bench) | 90% each | 98.5%, 96.5% | sign-off `coverage`, e7c9326 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (28 of 30 before the isolation probes) | sign-off `mutants`, 90316fd (build/tbmut/mutants); are_top_rec at f31d1e7 |
 | Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 872f014 |
-| Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
+| Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps (+178.7 ps at SS with the ECO stage of 2213474, not recorded) | lane sign-off `slack` (worst), flat timing (each corner), 872f014; rebuilt from synthesis on 2026-12-23 with the same figures (are_lane_rebuild) |
 | Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
 | Lane routing, DRC, LVS | no marker | clean | lane sign-off, 872f014 |
 | Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane sign-off `ir`, 872f014 |
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | 5 after 21 iterations on the lane-mouth floorplan (5,583 after two on the corridor floorplan) | are_top_route_mouth, dc5952f; are_top_route_first |
+| Top detailed route, markers | none | 2 after iteration 20 with the history macros apart (5 on the lane-mouth floorplan, 5,583 after two iterations on the corridor floorplan) | are_top_route_gap, 3789882; are_top_route_mouth; are_top_route_first |
 | Top routed setup and hold WNS, every mode and corner | at least 0 | setup -2,157 ps at SS, hold -222 ps at FF (unrepaired route) | are_top_rec, f31d1e7; flat timing agrees |
 | Top slew and capacitance | Liberty's and the SDC's limits | 1,656 slew and 73 capacitance misses at SS | are_top_rec |
 | Top port registers' clock arrival | within 58.8 ps of their mean | 224.8 ps | are_top_rec |
@@ -46,6 +46,8 @@ iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed 
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
 | Cells (engine) | about 119,000 | 131,483 after synthesis (day one); 139,601 placed (top 47,253, lanes 4 x 23,087) | runs/cell_count.rst; `make check-targets-trial` on are_top_place_rows |
+| Top rebuilt with the history macros apart and a VDD bump under the south arm, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
+| Top clock tree with regional roots, at global route (ad hoc judge) | - | clk registers' arrival 523 to 567 ps at SS (512 to 863 with one register tree); hold -123.6 ps FF (-176.6); setup -523.3 ps SS (-364.5); not routed | 435ea08 (runs/are_top_route_gap.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
 | Own checks on the top's final netlist | pass | scan flush, memory BIST, reset and four-state power-off PASS; flat timing FAIL (slack, as sign-off); targets FAIL (free-area utilization 39.1% of cells) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff`, `flat-timing`, `check-targets` on build/top5 (runs/are_top_first_signoff.rst) |
 | Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF FAIL (22 passed) | lane sign-off, 872f014; are_top_rec, f31d1e7 |
@@ -71,20 +73,25 @@ project's own checks (`scripts/`: floorplan and targets, flat timing, netlist si
 a bad input. `make signoff` is written but was not run end to end.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the top's routing: the first route did not converge (5,583 markers after two iterations), and the ECO stage ran
-  without repair, so routing, DRC, LVS, slack and the electrical limits fail (`runs/are_top_first_signoff.rst`);
-  the lane-mouth floorplan's route has 5 spacing markers left (where the history macros of a column meet, and at
-  the lanes' west edge), and its repair and sign-off are not run yet (`runs/are_top_route_mouth.rst`);
-- the ECO stage repairs by clearing every signal wire and routing again, which at the top costs a whole detailed
-  route; a repair on the global route failed on the three-dimensional router's routes (RSZ-0074);
-- the port registers' clock arrival (224.8 ps from their mean on the first route, against 58.8 ps) and the lanes'
-  arrival 27 to 98 ps after the top's registers: the tree does not balance the port band on its own;
-- the IR drop: 4.48% on VDD_LANE on the first route; with the denser mesh and the bump change of commit dc5952f
-  the lane-mouth route reads 2.23% on VDD_LANE and 2.19% on VSS, but 3.97% on VDD in the south strip under u_lane3,
-  which lost its VDD bumps;
+- the top's timing and electrical limits: the latest route (`runs/are_top_route_gap.rst`, run top_gap_partial)
+  reads setup -568.5 ps at SS, hold -222.8 ps at FF, 1,456 slew misses and port-register skew of 295.9 ps against
+  58.8 ps. Its cause is the clock tree: the register tree's root stands at the lanes' corner, and its branch to the
+  west strip detours through the channel above u_lane1, so arrivals spread from 512 to 863 ps at SS. The regional
+  tree roots of commit 435ea08 bring that spread to 523 to 567 ps at global route, but setup there reads -523.3 ps,
+  the lanes' inputs still miss hold, and the change has not been routed;
+- the ECO stage's repair: it now routes only the nets that the repairs change (commit 2213474), which routed the
+  lane's repairs to 0 markers, but on the top its hold repair, facing the tree's skew, placed 8,138 buffers, stood at
+  -14.7 ps and was stopped before routing, so the incremental route is untested there;
+- routing: 2 metal spacing markers against u_lane1's west edge; DRC has not run on any lane-mouth route;
+- the IR drop: VDD_LANE 2.43% and VSS 2.19% at u_lane3, VDD 2.02%, against 2%. The 50 um bump array leaves u_lane3
+  two VDD_LANE bumps;
+- `make signoff` has not been run end to end, and no full sign-off run has been made since the recorded one
+  (are_top_rec, first route); its rows in runs/signoff.csv still describe that run;
+- the lane's ECO and tree stages changed after its recorded sign-off (commits 2213474 and 435ea08), so the next
+  `make` builds the lane again from its tree stage; the lane with the new ECO stage passed sign-off
+  (27 passed, not recorded), the one with the new tree stage has not been built;
 - the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
   are sized from track counts and the congestion asks for more room, not less;
-- on the lane-mouth floorplan the clock tree stage left hold at -62.5 ps at FF (RSZ-0064 on `u_egress.out_valid`);
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
   the relays stand as one copy with buffers to each lane;
 - the bench's isolation probes live in the clamp and clock gate cell models, so they watch only builds with those
