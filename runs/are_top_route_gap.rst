@@ -188,6 +188,10 @@ channel. The VDD bump at the south arm's centre took VDD from 3.97% to 2.02%, an
 2.43%, as the grid-only run foretold. The figures: ``die_area_um2`` 88,935, cell area 7,840.5 um2, wire
 674,180 um.
 
+``make flat-timing`` on the same netlists (from the worktree) failed on slack in all six sessions, as sign-off did:
+setup -568.5 ps at SS and -113.9 ps at FF in func and mbist (sign-off reads -101.8 ps at FF), hold -210.1 ps at SS
+and -222.8 ps at FF in every mode. The other own checks were not run on this netlist.
+
 Clock tree with regional roots, judged at global route
 ------------------------------------------------------
 
