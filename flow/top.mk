@@ -136,11 +136,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/common/cts.tcl flow/common
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/common/cts.tcl
 
-# Global and detailed routing
+# Repair at global route, then global and detailed routing in a session of their own
 top-route: $(TOP_BUILD)/5_route.odb
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb flow/common/route.tcl flow/top/route.tcl
-	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) $(TOP_ROUTE_OPENROAD) \
-	  -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+$(TOP_BUILD)/4_route_repair.odb: $(TOP_BUILD)/4_cts.odb flow/top/route_repair.tcl flow/top/route.tcl flow/common/corners.tcl
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_route_repair.log flow/top/route_repair.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb flow/common/route.tcl flow/top/route.tcl
+	$(TOP_ROUTE_ENV) ROUTE_INPUT=$< $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
+	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
 
 # Repair of what extracted timing finds at both corners, then fill
 top-eco: $(TOP_BUILD)/6_eco.odb

@@ -2,7 +2,8 @@
 
 source $::env(COMMON_DIR)/open.tcl
 source $::env(COMMON_DIR)/corners.tcl
-open_corners $::env(BUILD_DIR)/4_cts.odb
+# A level may route a database of its own stage after the clock tree, named by ROUTE_INPUT
+open_corners [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$::env(BUILD_DIR)/4_cts.odb"}]
 source $::env(LEVEL_DIR)/cts.tcl
 source $::env(LEVEL_DIR)/route.tcl
 set ::clock_tree_built 1
@@ -15,9 +16,9 @@ file mkdir $reports
 # Without -allow_congestion the router stops on overflow, so the stage fails before detailed routing. A level that
 # sets congestion_rounds goes on to detailed routing after that many rounds of overflow removal, with what overflow
 # is left. A level that sets global_router to cugr routes with the three-dimensional router instead, which assigns
-# layers as it routes; it then goes on to detailed routing with any overflow. The repair below, whose incremental
-# mode belongs to the other router, is skipped on that router; a level on it that defines level_global_route_repair
-# repairs there in its own way, and the ECO stage repairs what is left.
+# layers as it routes; it then goes on to detailed routing with any overflow, and skips the repair at global route,
+# whose incremental mode belongs to the other router, leaving repair to the ECO stage or to a stage of the level's
+# own before this one.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_layer_adjustment $layer_adjustment
 pin_access
@@ -45,9 +46,6 @@ if {!$use_cugr} {
   global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
   check_placement -verbose
   global_connect
-}
-if {$use_cugr && [llength [info procs level_global_route_repair]]} {
-  level_global_route_repair $reports
 }
 estimate_parasitics -global_routing
 report_corners "global route"

@@ -29,30 +29,3 @@ set antenna_iterations 3
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Repair at global route
-# The three-dimensional router detours what crosses the lanes' mouths and the channel, and the repair at the clock
-# tree stage, on placement's estimate, does not see it: on the regional-root tree of commit 435ea08 the global route
-# read -524.8 ps setup at SS, with output ports such as amax_tx_data[26] driven by one BUFx3 over 155 um and a
-# 106.5 fF net, and 624 slew misses (ad hoc, from the routes that the router wrote). The repair runs on the global
-# route's parasitics, read back from its own SPEF: when the parasitics come straight from the global route, the
-# resizer rebuilds a net along that route and stops (RSZ-0074) on a net whose route misses a pin, while with the
-# placement estimate set it rebuilds along Steiner trees and still times every other net on its global route. The
-# repaired cells are legalized, and the design is routed globally again, from new pin access.
-proc level_global_route_repair {reports} {
-  global setup_margin hold_margin setup_repair_options
-  estimate_parasitics -global_routing -spef_file $reports/5_global_route.spef
-  report_corners "global route before repair"
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/5_global_route_$corner.spef
-  }
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-  report_corners "global route after repair"
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  pin_access
-  global_route -use_cugr -allow_congestion -verbose
-}
