@@ -28,3 +28,4 @@ are_top_route_gap,2026-12-24,are_top,5_route (iteration 20),-364.5 (global route
 are_top_final_gap,2026-12-24,are_top,6_final (ECO without repair; partial sign-off top_gap_partial),-568.5,-31085.7,-222.8,,2,7840.5,,3789882
 are_top_eco_gap,2026-12-24,are_top,6_eco with repair (stopped in hold repair after 49 min; no database),-291.0 (after setup repair),,-14.7 (hold repair's own count),,,,,2213474
 are_top_cts_regions,2026-12-24,are_top,4_cts (regional roots; ad hoc global route judge),-523.3 (global route),-17941 (global route),-123.6 (global route),24125 (cugr wire overflow),,,,435ea08
+are_lane_record,2026-12-24,are_lane,6_final (rebuilt from the tree stage with the incremental ECO; sign-off PASS 27 passed; recorded),178.7,0.0,14.9,0,0,3016.7,,37969b5
