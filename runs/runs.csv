@@ -29,3 +29,7 @@ are_top_final_gap,2026-12-24,are_top,6_final (ECO without repair; partial sign-o
 are_top_eco_gap,2026-12-24,are_top,6_eco with repair (stopped in hold repair after 49 min; no database),-291.0 (after setup repair),,-14.7 (hold repair's own count),,,,,2213474
 are_top_cts_regions,2026-12-24,are_top,4_cts (regional roots; ad hoc global route judge),-523.3 (global route),-17941 (global route),-123.6 (global route),24125 (cugr wire overflow),,,,435ea08
 are_lane_record,2026-12-24,are_lane,6_final (rebuilt from the tree stage with the incremental ECO; sign-off PASS 27 passed; recorded),178.7,0.0,14.9,0,0,3016.7,,37969b5
+are_top_route_repair,2026-12-24,are_top,4_route_repair (repair at global route),24.8 (before second global route),0.0,15.0,24125 (cugr wire overflow before repair),,,,37969b5
+are_top_route3,2026-12-24,are_top,5_route (iteration 20),-394.3 (global route),-6675.1 (global route),-0.8 (global route),26006 (cugr wire overflow),8,,,37969b5
+are_top_final3,2026-12-24,are_top,6_final (ECO without repair; full sign-off top_rec3 FAIL 21 passed),-541.8,-27463.0,-2.1,,8,,,37969b5
+are_top_eco3,2026-12-24,are_top,6_eco with incremental repair (stopped after 2 h in detailed routing; no database),,,,,,,,37969b5

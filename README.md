@@ -7,15 +7,15 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level with the history macros apart (run are_top_route_gap, build/top_norepair, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_route_repair, build/top_norepair3, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
-run ends **SIGNOFF PASS** (recorded in `runs/signoff.csv`). The top has a first routed database, a GDS and a full,
-recorded sign-off run on the corridor floorplan: **SIGNOFF FAIL, 22 passed**, with routing, DRC, LVS, slack,
-electrical, clocks and IR drop failing, each listed in `signoff/pending` (`runs/are_top_first_signoff.rst`). Its
-route had not converged (5,583 markers) and was not repaired. A second floorplan, with a lane mouth of rows beside
-the history columns, cut the global-route overflow by 29%, and its detailed route converged to 5 markers in 21
-iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed off yet.
+run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`). The top is routed on the lane-mouth
+floorplan with a clock tree of regional roots and a repair at global route (`runs/are_top_route_repair.rst`), and
+its full, recorded sign-off run on the route without the ECO repair (run top_rec3) ends **SIGNOFF FAIL, 21 passed (failed: ir, lvs, clocks, levels; open: routing, drc, slack, electrical)**; every
+failing check has its row in `signoff/pending`. Setup misses by 541.8 ps at SS, on paths that the router detours
+through the full horizontal layers of the south strip under u_lane1; hold, port skew and the clock checks are met
+but for 2.1 ps of hold at FF.
 
 ## Targets and results
 
@@ -27,17 +27,17 @@ iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed 
 | Coverage of lines and branches (top bench) | 90% each | 98.5%, 96.5% | sign-off `coverage`, e7c9326 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (28 of 30 before the isolation probes) | sign-off `mutants`, 90316fd (build/tbmut/mutants); are_top_rec at f31d1e7 |
 | Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 872f014 |
-| Lane routed setup WNS at SS and FF, every mode | at least 0 | +184.0 / +333.3 ps (+178.7 ps at SS with the ECO stage of 2213474, not recorded) | lane sign-off `slack` (worst), flat timing (each corner), 872f014; rebuilt from synthesis on 2026-12-23 with the same figures (are_lane_rebuild) |
-| Lane routed hold WNS at SS and FF | at least 0 | +39.2 / +14.6 ps | lane sign-off `slack` (worst), flat timing (each corner), 872f014 |
-| Lane routing, DRC, LVS | no marker | clean | lane sign-off, 872f014 |
-| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane sign-off `ir`, 872f014 |
+| Lane routed setup WNS at SS and FF, every mode | at least 0 | +178.7 ps worst (sign-off); flat timing +184.0 / +333.3 ps at SS / FF on the build before the incremental ECO stage | lane sign-off `slack`, are_lane_record (f8f03d5, runs/are_top_route_repair.rst); flat timing at 872f014 |
+| Lane routed hold WNS at SS and FF | at least 0 | +14.9 ps worst (sign-off); flat timing +39.2 / +14.6 ps on the earlier build | lane sign-off `slack`, are_lane_record; flat timing at 872f014 |
+| Lane routing, DRC, LVS | no marker | clean | lane sign-off, are_lane_record |
+| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane sign-off `ir`, are_lane_record |
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | 2 after iteration 20 with the history macros apart (5 on the lane-mouth floorplan, 5,583 after two iterations on the corridor floorplan) | are_top_route_gap, 3789882; are_top_route_mouth; are_top_route_first |
-| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -2,157 ps at SS, hold -222 ps at FF (unrepaired route) | are_top_rec, f31d1e7; flat timing agrees |
-| Top slew and capacitance | Liberty's and the SDC's limits | 1,656 slew and 73 capacitance misses at SS | are_top_rec |
-| Top port registers' clock arrival | within 58.8 ps of their mean | 224.8 ps | are_top_rec |
+| Top detailed route, markers | none | 8 after iteration 20, all at the lanes' edges (2 on the single-tree route, 5 on the lane-mouth floorplan, 5,583 on the first) | are_top_route_repair, 37969b5 (runs/are_top_route_repair.rst); are_top_route_gap; are_top_route_mouth; are_top_route_first |
+| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -541.8 ps at SS (339 endpoints), -137.4 ps at FF; output setup -264.6 ps at SS; hold -2.1 ps at FF (6 endpoints); route without the ECO repair | top_rec3 on are_top_route_repair, 37969b5 |
+| Top slew and capacitance | Liberty's and the SDC's limits | 1,147 slew and 13 capacitance misses at SS | top_rec3 |
+| Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec3; top_gap_partial |
 | Top static IR drop at 1x (top share) | 2.0% | VDD_LANE 4.48%, VSS 2.96%, VDD 2.80% | are_top_rec; 2.09% and 2.05% grid-only with the mesh of dc5952f |
 | Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
@@ -46,15 +46,16 @@ iterations (`runs/are_top_route_mouth.rst`); it has not been repaired or signed 
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
 | Cells (engine) | about 119,000 | 131,483 after synthesis (day one); 139,601 placed (top 47,253, lanes 4 x 23,087) | runs/cell_count.rst; `make check-targets-trial` on are_top_place_rows |
-| Top rebuilt with the history macros apart and a VDD bump under the south arm, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
-| Top clock tree with regional roots, at global route (ad hoc judge) | - | clk registers' arrival 523 to 567 ps at SS (512 to 863 with one register tree); hold -123.6 ps FF (-176.6); setup -523.3 ps SS (-364.5); not routed | 435ea08 (runs/are_top_route_gap.rst) |
+| Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
+| Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
 | Own checks on the top's final netlist | pass | scan flush, memory BIST, reset and four-state power-off PASS; flat timing FAIL (slack, as sign-off); targets FAIL (free-area utilization 39.1% of cells) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff`, `flat-timing`, `check-targets` on build/top5 (runs/are_top_first_signoff.rst) |
 | Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF FAIL (22 passed) | lane sign-off, 872f014; are_top_rec, f31d1e7 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
-stage (flow commit 135b548, sign-off at 872f014); the lane's flat timing (`make flat-timing-lane`) gives the same worst slacks.
+stage (run are_lane_record); the lane's flat timing (`make flat-timing-lane`) gave the same worst slacks on the build before
+the incremental ECO stage and was not run again.
 
 Top outline of the signed-off database (corridor floorplan): the L with vertices (0, 0), (474.444, 0),
 (474.444, 103.680), (200.556, 103.680), (200.556, 185.760), (0, 185.760) um; bounding box 474.444 x 185.760 um, which
@@ -73,23 +74,18 @@ project's own checks (`scripts/`: floorplan and targets, flat timing, netlist si
 a bad input. `make signoff` is written but was not run end to end.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the top's timing and electrical limits: the latest route (`runs/are_top_route_gap.rst`, run top_gap_partial)
-  reads setup -568.5 ps at SS, hold -222.8 ps at FF, 1,456 slew misses and port-register skew of 295.9 ps against
-  58.8 ps. Its cause is the clock tree: the register tree's root stands at the lanes' corner, and its branch to the
-  west strip detours through the channel above u_lane1, so arrivals spread from 512 to 863 ps at SS. The regional
-  tree roots of commit 435ea08 bring that spread to 523 to 567 ps at global route, but setup there reads -523.3 ps,
-  the lanes' inputs still miss hold, and the change has not been routed;
-- the ECO stage's repair: it now routes only the nets that the repairs change (commit 2213474), which routed the
-  lane's repairs to 0 markers, but on the top its hold repair, facing the tree's skew, placed 8,138 buffers, stood at
-  -14.7 ps and was stopped before routing, so the incremental route is untested there;
-- routing: 2 metal spacing markers against u_lane1's west edge; DRC has not run on any lane-mouth route;
-- the IR drop: VDD_LANE 2.43% and VSS 2.19% at u_lane3, VDD 2.02%, against 2%. The 50 um bump array leaves u_lane3
-  two VDD_LANE bumps;
-- `make signoff` has not been run end to end, and no full sign-off run has been made since the recorded one
-  (are_top_rec, first route); its rows in runs/signoff.csv still describe that run;
-- the lane's ECO and tree stages changed after its recorded sign-off (commits 2213474 and 435ea08), so the next
-  `make` builds the lane again from its tree stage; the lane with the new ECO stage passed sign-off
-  (27 passed, not recorded), the one with the new tree stage has not been built;
+- the top's setup and electrical limits (run top_rec3): setup -541.8 ps at SS and -137.4 ps at FF, output setup
+  -264.6 ps on amax_tx_data, 1,147 slew and 13 capacitance misses. The south strip under u_lane1 carries the egress
+  FIFO's words and the lanes' buses, and its horizontal layers are full (100 to 127 guides in each 5 um on M4, which
+  has 104 tracks), so the router detours nets there up to six times their length. The amax port's registers stand
+  155 um from their pins. Next: a floorplan or placement that relieves that strip, the amax port registers held at
+  their pins as the stream ports' are, and the ECO stage's repair run through;
+- the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours in the detailed router, before it wrote a database;
+- routing and LVS: 8 markers, 2 of them shorts, at the lanes' edges on M2 and M6, where the top's wires reach the
+  lanes' supply pins and obstructions; no keep-out stands along the lanes' edges yet; DRC: 5 markers on 2 rules (M6.AUX.3 at u_lane0's west edge, V6.S.1-2-3 inside u_lane1) in run top_rec3;
+- the IR drop: VDD_LANE 2.43% and VSS 2.19% at u_lane3 against 2% (ir alone after the lane's report was renewed); in run top_rec3 the lane report did not match the lane's rewritten GDS, so the lanes drew 0 W there, ir read no drop and levels failed. A bump array moved 25 um east read VDD_LANE 1.84% and VSS 1.97% on the grid alone
+  (2.26% and 2.05% as it stands; ad hoc, runs/are_top_route_repair.rst), not yet in the flow;
+- `make signoff` has not been run end to end;
 - the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
   are sized from track counts and the congestion asks for more room, not less;
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
