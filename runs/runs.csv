@@ -33,3 +33,6 @@ are_top_route_repair,2026-12-24,are_top,4_route_repair (repair at global route),
 are_top_route3,2026-12-24,are_top,5_route (iteration 20),-394.3 (global route),-6675.1 (global route),-0.8 (global route),26006 (cugr wire overflow),8,,,37969b5
 are_top_final3,2026-12-24,are_top,6_final (ECO without repair; full sign-off top_rec3 FAIL 21 passed),-541.8,-27463.0,-2.1,,8,,,37969b5
 are_top_eco3,2026-12-24,are_top,6_eco with incremental repair (stopped after 2 h in detailed routing; no database),,,,,,,,37969b5
+are_top_trial_adj,2026-12-24,are_top,5_route global route only (M4 adjustment 0.10),-1240.7,-34136.8,-43.9,14505,,,,6aac735
+are_top_trial_p1,2026-12-24,are_top,5_route global route only (amax registers at pins; lane keep-outs; bumps +25 um),-395.7,-87189.9,1.8,38248,,,,6aac735
+are_top_trial_p2,2026-12-24,are_top,5_route global route only (p1 with south strip 34.56 um),-764.0,-153896.3,-86.2,23977,,,,6aac735

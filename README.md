@@ -78,11 +78,16 @@ Open, with their records in `runs/` and `signoff/pending`:
   -264.6 ps on amax_tx_data, 1,147 slew and 13 capacitance misses. The south strip under u_lane1 carries the egress
   FIFO's words and the lanes' buses, and its horizontal layers are full (100 to 127 guides in each 5 um on M4, which
   has 104 tracks), so the router detours nets there up to six times their length. The amax port's registers stand
-  155 um from their pins. Next: a floorplan or placement that relieves that strip, the amax port registers held at
-  their pins as the stream ports' are, and the ECO stage's repair run through;
+  155 um from their pins. Three trials, judged at the routing stage's global route and not routed
+  (runs/are_top_trials.rst), came out worse than the committed flow's -394.3 ps: less global-route reserve on M4
+  (-1,240.7 ps), the amax port's output registers held at their pins (-395.7 ps but TNS -87,190 ps against -6,675 ps,
+  the 155 um moved into the amax reduction's last cycle), and a south strip 4.32 um taller (-764.0 ps). None is in
+  the flow. Next: the amax reduction itself placed in the west strip beside the history columns, as the plan has it,
+  and the ECO stage's repair run through;
 - the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours in the detailed router, before it wrote a database;
 - routing and LVS: 8 markers, 2 of them shorts, at the lanes' edges on M2 and M6, where the top's wires reach the
-  lanes' supply pins and obstructions; no keep-out stands along the lanes' edges yet; DRC: 5 markers on 2 rules (M6.AUX.3 at u_lane0's west edge, V6.S.1-2-3 inside u_lane1) in run top_rec3;
+  lanes' supply pins and obstructions; no keep-out stands along the lanes' edges yet (one of 0.3 um on M2 to M6 was
+  placed in trial p1, runs/are_top_trials.diff, but not routed); DRC: 5 markers on 2 rules (M6.AUX.3 at u_lane0's west edge, V6.S.1-2-3 inside u_lane1) in run top_rec3;
 - the IR drop: VDD_LANE 2.43% and VSS 2.19% at u_lane3 against 2% (ir alone after the lane's report was renewed); in run top_rec3 the lane report did not match the lane's rewritten GDS, so the lanes drew 0 W there, ir read no drop and levels failed. A bump array moved 25 um east read VDD_LANE 1.84% and VSS 1.97% on the grid alone
   (2.26% and 2.05% as it stands; ad hoc, runs/are_top_route_repair.rst), not yet in the flow;
 - `make signoff` has not been run end to end;
