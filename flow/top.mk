@@ -29,6 +29,7 @@ TOP_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x
 TOP_SLOW_LIB_FILES = $(call TOP_CELL_LIBS,SS) $(TOP_MACRO_LIBS) $(TOP_LANE_VIEWS)/are_lane_slow.lib
 TOP_TYPICAL_LIB_FILES = $(call TOP_CELL_LIBS,TT) $(TOP_MACRO_LIBS) $(TOP_LANE_VIEWS)/are_lane_typical.lib
 TOP_FAST_LIB_FILES = $(call TOP_CELL_LIBS,FF) $(TOP_MACRO_LIBS) $(TOP_LANE_VIEWS)/are_lane_fast.lib
+TOP_CELL_GDS = $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Environment of the project's stage scripts
 TOP_STAGE_ENV = COMMON_DIR=$(CURDIR)/flow/common LEVEL_DIR=$(CURDIR)/flow/top BUILD_DIR=$(TOP_BUILD) \
@@ -39,6 +40,52 @@ TOP_STAGE_ENV = COMMON_DIR=$(CURDIR)/flow/common LEVEL_DIR=$(CURDIR)/flow/top BU
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ROUTE_ENV = $(TOP_STAGE_ENV) FAST_LIB_FILES="$(strip $(TOP_FAST_LIB_FILES))" DONT_USE_CELLS="$(TOP_DONT_USE)"
 
+# Stage input digests
+# A digest is rewritten only when the content of its stage's inputs changes, and it holds the digest of the stage
+# before, so make re-runs a stage, and the stages after it, only after a change of content. The digest is compared
+# while make expands its recipe, so a dry run (make -n) compares contents too and lists only the stages that would
+# run. The shell function ignores a failure, so an input that cannot be read comes back as a command that fails.
+TOP_DIGEST = $(TOP_BUILD)/digest
+define top_digest
+$(TOP_DIGEST)/$(1).sha256: FORCE $(filter $(TOP_DIGEST)/%,$(3))
+	+@$$(shell mkdir -p $$(@D) && { printf '%s\n' '$(subst ','\'',$(2))'; sha256sum $(3); } > $$@.new && \
+	  { cmp -s $$@.new $$@ && rm $$@.new || { mv $$@.new $$@; echo 'echo "top: $(1) inputs changed"'; }; } || \
+	  { rm -f $$@.new; echo 'echo "top: $(1) inputs unreadable" >&2; exit 1'; })
+endef
+
+# Synthesis reads only the RTL files that the design description names, so a change to the bench settings
+# rebuilds nothing.
+TOP_DESIGN_FILE := $(firstword $(wildcard design.json designs/are_top.json))
+TOP_RTL := $(if $(TOP_DESIGN_FILE),$(filter rtl/%,$(shell jq -r '.files[]' $(TOP_DESIGN_FILE))),$(wildcard rtl/*.sv))
+$(eval $(call top_digest,synth,-C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
+  NUM_CORES=4 DONT_USE_CELLS=$(TOP_DONT_USE),$(TOP_RTL) flow/top/config.mk sdc/are_top.sdc))
+
+# Floorplan to GDS, each lane view with the first stage that reads it
+TOP_COMMON := flow/common/open.tcl flow/top/settings.tcl
+$(eval $(call top_digest,floorplan,$(TOP_STAGE_ENV) NETLIST=$(TOP_BUILD)/synth.v $(TOP_OPENROAD),$(TOP_DIGEST)/synth.sha256 \
+  $(TOP_COMMON) flow/top/floorplan_stage.tcl flow/top/floorplan.tcl sdc/are_top.sdc \
+  $(TOP_LANE_VIEWS)/are_lane.lef $(TOP_LANE_VIEWS)/are_lane_slow.lib))
+$(eval $(call top_digest,pdn,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/floorplan.sha256 $(TOP_COMMON) \
+  flow/top/pdn_stage.tcl flow/top/pdn.tcl flow/top/bumps.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,scan,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/pdn.sha256 $(TOP_COMMON) \
+  flow/top/scan.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,place,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/scan.sha256 $(TOP_COMMON) \
+  flow/top/place_stage.tcl flow/top/place.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,cts,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/place.sha256 $(TOP_COMMON) \
+  flow/common/corners.tcl flow/common/cts.tcl flow/top/cts.tcl sdc/are_top.sdc $(TOP_LANE_VIEWS)/are_lane_fast.lib))
+$(eval $(call top_digest,route_repair,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/cts.sha256 $(TOP_COMMON) \
+  flow/common/corners.tcl flow/top/route_repair.tcl flow/top/cts.tcl flow/top/route.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,route,$(TOP_ROUTE_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD), \
+  $(TOP_DIGEST)/route_repair.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/common/route.tcl flow/top/cts.tcl \
+  flow/top/route.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,eco,$(TOP_ROUTE_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/route.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/common/eco.tcl \
+  flow/top/cts.tcl flow/top/route.tcl flow/top/eco.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,final,$(TOP_ROUTE_ENV) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIB_FILES) $(TOP_OPENROAD), \
+  $(TOP_DIGEST)/eco.sha256 $(TOP_COMMON) flow/common/final.tcl flow/top/eco.tcl $(TOP_LANE_VIEWS)/are_lane_typical.lib))
+$(eval $(call top_digest,gds,$(FLOW_HOME) $(TOP_LEF_FILES) $(TOP_CELL_GDS) $(TOP_LANE_GDS), \
+  $(TOP_DIGEST)/final.sha256 $(TOP_LANE_GDS)))
+
 .PHONY: top-synth top-floorplan
 
 # Synthesis in ORFS
@@ -46,7 +93,7 @@ TOP_ROUTE_ENV = $(TOP_STAGE_ENV) FAST_LIB_FILES="$(strip $(TOP_FAST_LIB_FILES))"
 # yosys-slang leaves a generate loop's genvar of the lane as a parameter on each black box instance, which the
 # netlist readers refuse; the lane has no parameters, so the override is dropped.
 top-synth: $(TOP_BUILD)/synth.v
-$(TOP_BUILD)/synth.v: $(wildcard rtl/*.sv) flow/top/config.mk sdc/are_top.sdc
+$(TOP_BUILD)/synth.v: $(TOP_DIGEST)/synth.sha256
 	mkdir -p $(TOP_BUILD)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=4 \
 	  "DONT_USE_CELLS=$(TOP_DONT_USE)" $(TOP_ORFS_RESULTS)/1_2_yosys.v
@@ -54,7 +101,7 @@ $(TOP_BUILD)/synth.v: $(wildcard rtl/*.sv) flow/top/config.mk sdc/are_top.sdc
 
 # Floorplan: the L outline, lanes, macros, pins, taps
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/settings.tcl flow/top/floorplan_stage.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_DIGEST)/floorplan.sha256
 	$(TOP_STAGE_ENV) NETLIST=$< $(TOP_OPENROAD) flow/top/floorplan_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
 
 # Lane views for the top
@@ -79,7 +126,7 @@ top-lane-views:
 # Power grid
 .PHONY: top-pdn
 top-pdn: $(TOP_BUILD)/2_pdn.odb
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl flow/top/bumps.tcl flow/top/pdn_stage.tcl
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_DIGEST)/pdn.sha256
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/pdn_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_pdn.log
 
 # Grid-only IR drop at the floorplan
@@ -91,12 +138,12 @@ top-ir:
 # Scan flop swap
 .PHONY: top-scan top-place top-timing
 top-scan: $(TOP_BUILD)/2_scan.odb
-$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb flow/top/scan.tcl
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_DIGEST)/scan.sha256
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/scan.tcl 2>&1 | tee $(TOP_BUILD)/2_scan.log
 
 # Placement, chain stitching and repair
 top-place: $(TOP_BUILD)/3_place.odb
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_scan.odb flow/top/place.tcl flow/top/place_stage.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_scan.odb $(TOP_DIGEST)/place.sha256
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/place_stage.tcl 2>&1 | tee $(TOP_BUILD)/3_place.log
 
 # Placed timing at the slow corner in the functional and BIST modes
@@ -132,21 +179,21 @@ top-congestion:
 # Clock tree, with setup and hold repair at both corners
 .PHONY: top-cts top-route top-eco top-final top-image-route
 top-cts: $(TOP_BUILD)/4_cts.odb
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/common/cts.tcl flow/common/corners.tcl flow/top/cts.tcl sdc/are_top.sdc
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_DIGEST)/cts.sha256
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/common/cts.tcl
 
 # Repair at global route, then global and detailed routing in a session of their own
 top-route: $(TOP_BUILD)/5_route.odb
-$(TOP_BUILD)/4_route_repair.odb: $(TOP_BUILD)/4_cts.odb flow/top/route_repair.tcl flow/top/route.tcl flow/common/corners.tcl
+$(TOP_BUILD)/4_route_repair.odb: $(TOP_BUILD)/4_cts.odb $(TOP_DIGEST)/route_repair.sha256
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_route_repair.log flow/top/route_repair.tcl
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb flow/common/route.tcl flow/top/route.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb $(TOP_DIGEST)/route.sha256
 	$(TOP_ROUTE_ENV) ROUTE_INPUT=$< $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
 	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
 
 # Repair of what extracted timing finds at both corners, then fill
 top-eco: $(TOP_BUILD)/6_eco.odb
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb flow/common/eco.tcl flow/top/eco.tcl
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_DIGEST)/eco.sha256
 	$(TOP_ROUTE_ENV) $(if $(TOP_ECO_REPAIR),ECO_REPAIR=$(TOP_ECO_REPAIR)) \
 	  $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) $(TOP_ROUTE_OPENROAD) \
 	  -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
@@ -154,12 +201,13 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb flow/common/eco.tcl flow/top/ec
 # Final database, DEF, netlist, parasitics and GDS
 # The GDS takes each lane from the lane flow's GDS. The kit's SRAMs have no layout, and the lanes' sum macros come
 # from the lane's GDS as empty cells, so both are let through empty. The DEF copy is streamed as the lane's is.
-TOP_CELL_GDS = $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 top-final: $(TOP_BUILD)/final.gds
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb flow/common/final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_eco.odb $(TOP_DIGEST)/final.sha256
 	$(TOP_ROUTE_ENV) TYPICAL_LIB_FILES="$(strip $(TOP_TYPICAL_LIB_FILES))" $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log \
 	  flow/common/final.tcl
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS)
+# Let the lane flow write its GDS before the digest reads it
+$(TOP_DIGEST)/gds.sha256: | $(TOP_LANE_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_DIGEST)/gds.sha256
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEF_FILES) --reference-dir $(TOP_BUILD)
 	perl -0777 -pe 's/\( (\d+) \* \)(\s+)\( (\d+) \* 0 \)/abs($$1 - $$3) < 9 ? "( $$1 * )" : $$&/ge; \
