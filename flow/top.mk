@@ -102,7 +102,7 @@ $(TOP_BUILD)/synth.v: $(TOP_DIGEST)/synth.sha256
 # Floorplan: the L outline, lanes, macros, pins, taps
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_DIGEST)/floorplan.sha256
-	$(TOP_STAGE_ENV) NETLIST=$< $(TOP_OPENROAD) flow/top/floorplan_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
+	set -o pipefail; $(TOP_STAGE_ENV) NETLIST=$< $(TOP_OPENROAD) flow/top/floorplan_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
 
 # Lane views for the top
 # Until the lane flow writes its own, an abstract and a timing model per corner come from a copy of its placed
@@ -127,31 +127,31 @@ top-lane-views:
 .PHONY: top-pdn
 top-pdn: $(TOP_BUILD)/2_pdn.odb
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_DIGEST)/pdn.sha256
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/pdn_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_pdn.log
+	set -o pipefail; $(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/pdn_stage.tcl 2>&1 | tee $(TOP_BUILD)/2_pdn.log
 
 # Grid-only IR drop at the floorplan
 .PHONY: top-ir
 top-ir:
 	test -f $(TOP_BUILD)/2_pdn.odb
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/ir.tcl 2>&1 | tee $(TOP_BUILD)/ir.log
+	set -o pipefail; $(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/ir.tcl 2>&1 | tee $(TOP_BUILD)/ir.log
 
 # Scan flop swap
 .PHONY: top-scan top-place top-timing
 top-scan: $(TOP_BUILD)/2_scan.odb
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_DIGEST)/scan.sha256
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/scan.tcl 2>&1 | tee $(TOP_BUILD)/2_scan.log
+	set -o pipefail; $(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/scan.tcl 2>&1 | tee $(TOP_BUILD)/2_scan.log
 
 # Placement, chain stitching and repair
 top-place: $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_scan.odb $(TOP_DIGEST)/place.sha256
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/place_stage.tcl 2>&1 | tee $(TOP_BUILD)/3_place.log
+	set -o pipefail; $(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/place_stage.tcl 2>&1 | tee $(TOP_BUILD)/3_place.log
 
 # Placed timing at the slow corner in the functional and BIST modes
 # The reports, the picture, the IR run and the UPF check read what the stages last built and never rebuild it.
 top-timing:
 	test -f $(TOP_BUILD)/3_place.odb
-	$(TOP_STAGE_ENV) STAGE=3_place SIGNOFF_MODE=func $(TOP_OPENROAD) flow/common/report.tcl 2>&1 | tee $(TOP_BUILD)/3_place_timing_func.txt
-	$(TOP_STAGE_ENV) STAGE=3_place SIGNOFF_MODE=mbist $(TOP_OPENROAD) flow/common/report.tcl 2>&1 | tee $(TOP_BUILD)/3_place_timing_mbist.txt
+	set -o pipefail; $(TOP_STAGE_ENV) STAGE=3_place SIGNOFF_MODE=func $(TOP_OPENROAD) flow/common/report.tcl 2>&1 | tee $(TOP_BUILD)/3_place_timing_func.txt
+	set -o pipefail; $(TOP_STAGE_ENV) STAGE=3_place SIGNOFF_MODE=mbist $(TOP_OPENROAD) flow/common/report.tcl 2>&1 | tee $(TOP_BUILD)/3_place_timing_mbist.txt
 
 # Power intent read on the synthesized top
 .PHONY: top-upf
@@ -174,7 +174,7 @@ top-image:
 .PHONY: top-congestion
 top-congestion:
 	test -f $(TOP_BUILD)/3_place.odb
-	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/congestion.tcl 2>&1 | tee $(TOP_BUILD)/3_place_congestion.log
+	set -o pipefail; $(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/congestion.tcl 2>&1 | tee $(TOP_BUILD)/3_place_congestion.log
 
 # Clock tree, with setup and hold repair at both corners
 .PHONY: top-cts top-route top-eco top-final top-image-route
