@@ -5,6 +5,13 @@
 # package feeds it.
 set bump_pitch 50.0
 set pad_size 16.0
+# The array's offset east from the die's southwest corner by half a pitch. Aligned there, u_lane3 had two VDD_LANE
+# bumps and read the largest drops, VDD_LANE 2.43% and VSS 2.19% at (411.4, 54.1) um in run top_rec3. On the
+# grid alone, with the lanes at 61.72 mW (ad hoc runs on the floorplan of are_top_route_repair), the array as it
+# stood read VDD 0.92%, VDD_LANE 2.26% and VSS 2.05%; moved 25 um east, 1.30%, 1.84% and 1.97%, the best of nine
+# offsets from -10 to +25 um north and 0 to 40 um east. A pad stands only where all of it lies on the die.
+set bump_offset_x 25.0
+set bump_offset_y 0.0
 set block [ord::get_db_block]
 set bump_layer [[ord::get_db_tech] findLayer M9]
 
@@ -83,14 +90,22 @@ proc inside_die {x y} {
 set die [$block getDieArea]
 set pitch [ord::microns_to_dbu $bump_pitch]
 set half [ord::microns_to_dbu [expr {$pad_size / 2}]]
-set columns [expr {int(([$die dx] - $pitch / 2 - $half) / $pitch) + 1}]
-set rows [expr {int(([$die dy] - $pitch / 2 - $half) / $pitch) + 1}]
+set offset_x [ord::microns_to_dbu $bump_offset_x]
+set offset_y [ord::microns_to_dbu $bump_offset_y]
+set columns [expr {int(([$die dx] - $pitch / 2 - $half) / $pitch) + 2}]
+set rows [expr {int(([$die dy] - $pitch / 2 - $half) / $pitch) + 2}]
 set bump_sites {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {[$die xMin] + $pitch / 2 + $column * $pitch}]
-    set y [expr {[$die yMin] + $pitch / 2 + $row * $pitch}]
-    if {![inside_die $x $y]} {
+    set x [expr {[$die xMin] + $pitch / 2 + $column * $pitch + $offset_x}]
+    set y [expr {[$die yMin] + $pitch / 2 + $row * $pitch + $offset_y}]
+    set on_die 1
+    foreach {dx dy} {-1 -1 1 -1 1 1 -1 1} {
+      if {![inside_die [expr {$x + $dx * $half}] [expr {$y + $dy * $half}]]} {
+        set on_die 0
+      }
+    }
+    if {!$on_die} {
       continue
     }
     set over_lane 0

@@ -161,6 +161,36 @@ foreach index {0 1 2 3} {
   puts [format "top: u_lane%d is %s at %.3f %.3f R0" $index $name $lane_x($index) $lane_y($index)]
 }
 
+# Keep the top's wires off the lanes' edges
+# The lanes' M6 supply straps run to their west and east edges, and their obstructions cover M1 to M6. With nothing
+# between, the router of run are_top_route_repair ran top wires along the edges and left its last markers there: an
+# M2 spacing marker at u_lane1's west edge, M6 shorts of two nets with VDD_LANE at u_lane0's west edge, and a short
+# of amax_tx_valid with VSS 1.6 um inside u_lane1's west edge. A routing keep-out of lane_keepout on M2 to M6 now
+# runs outside each lane's west and east edges, and outside the north edge where no channel runs, so that a wire
+# next to a lane keeps its spacing to the lane. The south edges hold the lanes' pins and stay open, as does
+# u_lane1's north edge, the channel's south side. The keep-out lies within the row halo, so no cell pin loses access.
+set lane_keepout 0.3
+set keepout_layers {M2 M3 M4 M5 M6}
+set keepouts 0
+foreach index {0 1 2 3} {
+  set x0 $lane_x($index)
+  set y0 $lane_y($index)
+  set x1 [expr {$x0 + $lane_width}]
+  set y1 [expr {$y0 + $lane_height}]
+  set boxes [list [list [expr {$x0 - $lane_keepout}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $lane_keepout}] $y1]]
+  if {$index != 1} {
+    lappend boxes [list [expr {$x0 - $lane_keepout}] $y1 [expr {$x1 + $lane_keepout}] [expr {$y1 + $lane_keepout}]]
+  }
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] bx0 by0 bx1 by1
+    foreach layer_name $keepout_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] $bx0 $by0 $bx1 $by1
+      incr keepouts
+    }
+  }
+}
+puts "top: $keepouts routing keep-outs of $lane_keepout um along the lanes' edges on $keepout_layers"
+
 # Place the history macros in two columns
 # The west column is mirrored and the east one not, so the pins of all four face the channel between them, where the
 # history datapath sits. The columns stand at the north end of the west strip, flush with the core's top less the row

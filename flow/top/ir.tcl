@@ -12,10 +12,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Load the grid with the macros alone
-# A history macro draws 3.0 mW, the scale macro 1.2 mW and a lane its eight sum macros of 1.8 mW. The logic is not
-# placed yet and draws nothing here, so every standard cell, taps and ties included, is removed from this session's
-# copy (never written), and the run judges the grid alone.
-set macro_power {fakeram_256x128 3.0e-3 fakeram7_256x32 1.2e-3 are_lane 14.4e-3}
+# A history macro draws 3.0 mW and the scale macro 1.2 mW. A lane draws its sign-off power, 61.72 mW in run
+# are_lane_record; the first floorplan's runs took its eight sum macros' 14.4 mW alone, which read the lane rail's
+# drop at a quarter of its real size. The top's logic is not placed yet and draws nothing here, so every standard
+# cell, taps and ties included, is removed from this session's copy (never written), and the run judges the grid
+# alone, without the top's own cells.
+set macro_power {fakeram_256x128 3.0e-3 fakeram7_256x32 1.2e-3 are_lane 61.72e-3}
 set removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
