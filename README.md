@@ -126,6 +126,11 @@ line `ci: N passed, N failed`.
 | `make check-scan`, `check-poweroff`, `check-mbist-netlist`, `check-xreset` | the project's own netlist simulations |
 | `make floorplan-check` | floorplan and scan targets on the placed lane |
 
+Each stage of both levels keeps a digest of its inputs (scripts, constraints, views, settings such as
+`TOP_ROUTE_ITERATIONS` and `TOP_ECO_REPAIR`, and the stage before it) in the build folder's `digest/`, and runs
+again only when that content changes, so a checkout laid anew rebuilds nothing that it already has. Calls of the top's
+targets must therefore repeat the variables of the build they continue.
+
 Tools the project needs, all on the machine as installed: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with its
 built-in slang reader, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, `make` and `jq`. Build output goes to
