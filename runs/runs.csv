@@ -36,3 +36,7 @@ are_top_eco3,2026-12-24,are_top,6_eco with incremental repair (stopped after 2 h
 are_top_trial_adj,2026-12-24,are_top,5_route global route only (M4 adjustment 0.10),-1240.7,-34136.8,-43.9,14505,,,,6aac735
 are_top_trial_p1,2026-12-24,are_top,5_route global route only (amax registers at pins; lane keep-outs; bumps +25 um),-395.7,-87189.9,1.8,38248,,,,6aac735
 are_top_trial_p2,2026-12-24,are_top,5_route global route only (p1 with south strip 34.56 um),-764.0,-153896.3,-86.2,23977,,,,6aac735
+are_top_keepout,2026-12-24,are_top,5_route (iteration 20; keep-outs at the lanes' edges; bumps 25 um east),-397.2 (global route),-1763.9 (global route),-0.9 (global route),25687 (cugr wire overflow),33,,,0833994
+are_top_final4,2026-12-24,are_top,6_final (ECO without repair; full sign-off top_rec4 OPEN 23 passed),-400.6,-7428,-3.9,,33,7794.5,,4d3e4de
+are_top_trial_a,2026-12-24,are_top,5_route global route only (amax port under u_lane1; APB under the west strip),-297.8,-58745.7,-91.8,28379,,,,0833994
+are_top_trial_f,2026-12-24,are_top,4_route_repair first global route only (ingress registers in the channel; BIST engine between the history columns),-748.4 (before repair),-480302.3 (before repair),-7.0,53178,,,,0833994

@@ -7,15 +7,16 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level (run are_top_route_repair, build/top_norepair3, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_keepout, build/top, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
 run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`). The top is routed on the lane-mouth
-floorplan with a clock tree of regional roots and a repair at global route (`runs/are_top_route_repair.rst`), and
-its full, recorded sign-off run on the route without the ECO repair (run top_rec3) ends **SIGNOFF FAIL, 21 passed (failed: ir, lvs, clocks, levels; open: routing, drc, slack, electrical)**; every
-failing check has its row in `signoff/pending`. Setup misses by 541.8 ps at SS, on paths that the router detours
-through the full horizontal layers of the south strip under u_lane1; hold, port skew and the clock checks are met
-but for 2.1 ps of hold at FF.
+floorplan with a clock tree of regional roots, a repair at global route, routing keep-outs along the lanes' edges and
+the bump array 25 um east (`runs/are_top_keepout.rst`), and its full, recorded sign-off run on the route without the
+ECO repair (run top_rec4) ends **SIGNOFF OPEN, 23 passed (open: routing, ir, drc, lvs, slack, electrical)**; every
+open check has its row in `signoff/pending`. Setup misses by 400.6 ps at SS inside the egress and by 422.4 ps on the
+amax port's outputs, hold by 3.9 ps at FF; 33 routing markers and one short stand at u_lane1's west edge, and VSS
+drops 2.12% against 2%.
 
 ## Targets and results
 
@@ -34,11 +35,11 @@ but for 2.1 ps of hold at FF.
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | 8 after iteration 20, all at the lanes' edges (2 on the single-tree route, 5 on the lane-mouth floorplan, 5,583 on the first) | are_top_route_repair, 37969b5 (runs/are_top_route_repair.rst); are_top_route_gap; are_top_route_mouth; are_top_route_first |
-| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -541.8 ps at SS (339 endpoints), -137.4 ps at FF; output setup -264.6 ps at SS; hold -2.1 ps at FF (6 endpoints); route without the ECO repair | top_rec3 on are_top_route_repair, 37969b5 |
-| Top slew and capacitance | Liberty's and the SDC's limits | 1,147 slew and 13 capacitance misses at SS | top_rec3 |
-| Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec3; top_gap_partial |
-| Top static IR drop at 1x (top share) | 2.0% | VDD_LANE 4.48%, VSS 2.96%, VDD 2.80% | are_top_rec; 2.09% and 2.05% grid-only with the mesh of dc5952f |
+| Top detailed route, markers | none | 33 after iteration 20, all at u_lane1's west edge, with the keep-outs (8 at three lanes' edges without them, 2 on the single-tree route, 5,583 on the first) | are_top_keepout, 0833994 (runs/are_top_keepout.rst); are_top_route_repair; are_top_route_gap; are_top_route_first |
+| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -400.6 ps at SS (116 endpoints), -142.4 ps at TT; output setup -422.4 ps at SS, -189.8 ps at FF; hold -3.9 ps at FF (7 endpoints); route without the ECO repair (top_rec3: -541.8 ps, 339 endpoints) | top_rec4 on are_top_keepout, 4d3e4de |
+| Top slew and capacitance | Liberty's and the SDC's limits | 1,051 slew and 14 capacitance misses at SS | top_rec4 |
+| Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
+| Top static IR drop at 1x (top share) | 2.0% | VSS 2.12%, VDD_LANE and VDD within 2% with the bump array 25 um east (VDD_LANE 2.43%, VSS 2.19% before it) | top_rec4; top_rec3 (ir alone) |
 | Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
 | Top free-area utilization | 52% start | 44.0% at the floorplan, 47.8% placed (cells and macros) | are_top_place_corridor |
@@ -49,8 +50,8 @@ but for 2.1 ps of hold at FF.
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | scan flush, memory BIST, reset and four-state power-off PASS; flat timing FAIL (slack, as sign-off); targets FAIL (free-area utilization 39.1% of cells) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff`, `flat-timing`, `check-targets` on build/top5 (runs/are_top_first_signoff.rst) |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF FAIL (22 passed) | lane sign-off, 872f014; are_top_rec, f31d1e7 |
+| Own checks on the top's final netlist | pass | on are_top_keepout: flat timing FAIL (setup -400.6 ps SS, hold -14.1 ps FF into u_lane1), targets FAIL (free-area utilization 36.5% of cells); on build/top5: scan flush, memory BIST, reset and four-state power-off PASS, not run again | `make flat-timing`, `check-targets` on are_top_keepout (runs/are_top_keepout.rst); `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` on build/top5 (runs/are_top_first_signoff.rst) |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (23 passed, 6 open, none failed) | are_lane_record, 37969b5; top_rec4, 4d3e4de |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
@@ -74,23 +75,23 @@ project's own checks (`scripts/`: floorplan and targets, flat timing, netlist si
 a bad input. `make signoff` is written but was not run end to end.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the top's setup and electrical limits (run top_rec3): setup -541.8 ps at SS and -137.4 ps at FF, output setup
-  -264.6 ps on amax_tx_data, 1,147 slew and 13 capacitance misses. The south strip under u_lane1 carries the egress
-  FIFO's words and the lanes' buses, and its horizontal layers are full (100 to 127 guides in each 5 um on M4, which
-  has 104 tracks), so the router detours nets there up to six times their length. The amax port's registers stand
-  155 um from their pins. Three trials, judged at the routing stage's global route and not routed
-  (runs/are_top_trials.rst), came out worse than the committed flow's -394.3 ps: less global-route reserve on M4
-  (-1,240.7 ps), the amax port's output registers held at their pins (-395.7 ps but TNS -87,190 ps against -6,675 ps,
-  the 155 um moved into the amax reduction's last cycle), and a south strip 4.32 um taller (-764.0 ps). None is in
-  the flow. Next: the amax reduction itself placed in the west strip beside the history columns, as the plan has it,
-  and the ECO stage's repair run through;
+- the top's setup and electrical limits (run top_rec4): setup -400.6 ps at SS, output setup -422.4 ps on
+  amax_tx_data, hold -3.9 ps at FF, 1,051 slew and 14 capacitance misses. The south strip under u_lane1 is full, and
+  the worst paths run between registers of one unit that placement put apart: the ingress's control registers under
+  u_lane2 and its port and buffer registers north of u_lane1, the egress's FIFO read select and its head registers,
+  the top BIST engine 200 um from the history macros, and the amax port 155 um from its registers. Moving the amax
+  pins under u_lane1 (trial A) and holding the ingress's registers in the channel (trial F) both came out worse at
+  global route (runs/are_top_keepout.rst), as did the trials of runs/are_top_trials.rst. Next: room for the ingress
+  north of the history columns or in a taller channel, and the ECO stage's repair run through;
 - the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours in the detailed router, before it wrote a database;
-- routing and LVS: 8 markers, 2 of them shorts, at the lanes' edges on M2 and M6, where the top's wires reach the
-  lanes' supply pins and obstructions; no keep-out stands along the lanes' edges yet (one of 0.3 um on M2 to M6 was
-  placed in trial p1, runs/are_top_trials.diff, but not routed); DRC: 5 markers on 2 rules (M6.AUX.3 at u_lane0's west edge, V6.S.1-2-3 inside u_lane1) in run top_rec3;
-- the IR drop: VDD_LANE 2.43% and VSS 2.19% at u_lane3 against 2% (ir alone after the lane's report was renewed); in run top_rec3 the lane report did not match the lane's rewritten GDS, so the lanes drew 0 W there, ir read no drop and levels failed. A bump array moved 25 um east read VDD_LANE 1.84% and VSS 1.97% on the grid alone
-  (2.26% and 2.05% as it stands; ad hoc, runs/are_top_route_repair.rst), not yet in the flow;
-- `make signoff` has not been run end to end;
+- routing, LVS and DRC: 33 markers, one short (VSS with three nets) and 4 M6.AUX.3 markers at u_lane1's west edge,
+  where top nets climb to M7 in the 5.7 um gap between the east history column and the lane. The keep-out along the
+  lanes' edges cleared u_lane0's edge but narrowed that gap; the next route should drop it there and keep the west
+  strip's southbound nets out of the gap;
+- the IR drop: VSS 2.12% at u_lane2 against 2% (run top_rec4, bump array 25 um east); VDD_LANE and VDD are met;
+- `make signoff` has not been run end to end from a clean checkout: the lane's and the top's detailed routes take
+  about two hours each and the two sign-off runs about 80 minutes more, beyond one working session; with the stages'
+  digests a run can now go on where the last one stopped;
 - the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
   are sized from track counts and the congestion asks for more room, not less;
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
