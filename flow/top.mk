@@ -76,7 +76,7 @@ $(eval $(call top_digest,cts,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/plac
 $(eval $(call top_digest,route_repair,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/cts.sha256 $(TOP_COMMON) \
   flow/common/corners.tcl flow/top/route_repair.tcl flow/top/cts.tcl flow/top/route.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,route,$(TOP_ROUTE_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD), \
-  $(TOP_DIGEST)/route_repair.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/common/route.tcl flow/top/cts.tcl \
+  $(TOP_DIGEST)/route_repair.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/top/route_stage.tcl flow/top/cts.tcl \
   flow/top/route.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,eco,$(TOP_ROUTE_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/route.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/common/eco.tcl \
@@ -183,13 +183,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_DIGEST)/cts.sha256
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/common/cts.tcl
 
-# Repair at global route, then global and detailed routing in a session of their own
+# Global route and repair, then detailed routing on its guides in a session of its own
 top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/4_route_repair.odb: $(TOP_BUILD)/4_cts.odb $(TOP_DIGEST)/route_repair.sha256
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_route_repair.log flow/top/route_repair.tcl
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb $(TOP_DIGEST)/route.sha256
-	$(TOP_ROUTE_ENV) ROUTE_INPUT=$< $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
-	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/common/route.tcl
+	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
+	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/top/route_stage.tcl
 
 # Repair of what extracted timing finds at both corners, then fill
 top-eco: $(TOP_BUILD)/6_eco.odb

@@ -21,6 +21,12 @@ set gate_clock_pin CLK
 set setup_margin 20
 set hold_margin 15
 
+# Hold uncertainty at the lanes' clock pins in ps, for repair only
+# The lane's timing model hides about 10 ps of hold: flat timing of run are_top_keepout read -14.1 ps at FF on 52
+# paths from the relays into u_lane1's registers, where sign-off on the model read -3.9 ps on 7. A hold margin of
+# 30 ps everywhere instead asked for 11,036 hold buffers, mostly on scan links, and stopped (RSZ-0060).
+set lane_hold_uncertainty 18
+
 # Setup repair passes, as at placement
 set setup_repair_options {-max_passes 3}
 

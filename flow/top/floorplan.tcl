@@ -169,6 +169,9 @@ foreach index {0 1 2 3} {
 # runs outside each lane's west and east edges, and outside the north edge where no channel runs, so that a wire
 # next to a lane keeps its spacing to the lane. The south edges hold the lanes' pins and stay open, as does
 # u_lane1's north edge, the channel's south side. The keep-out lies within the row halo, so no cell pin loses access.
+# u_lane1's west edge has none: there the keep-out narrowed the 5.7 um gap to the east history column, where top nets
+# from the west strip climb to M7 on their way to the south strip, and all 33 markers of run are_top_keepout (sign-off
+# top_rec4) stood in it, with their via stacks' M6 landings on the lane's VSS strap.
 set lane_keepout 0.3
 set keepout_layers {M2 M3 M4 M5 M6}
 set keepouts 0
@@ -177,7 +180,10 @@ foreach index {0 1 2 3} {
   set y0 $lane_y($index)
   set x1 [expr {$x0 + $lane_width}]
   set y1 [expr {$y0 + $lane_height}]
-  set boxes [list [list [expr {$x0 - $lane_keepout}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $lane_keepout}] $y1]]
+  set boxes [list [list $x1 $y0 [expr {$x1 + $lane_keepout}] $y1]]
+  if {$index != 1} {
+    lappend boxes [list [expr {$x0 - $lane_keepout}] $y0 $x0 $y1]
+  }
   if {$index != 1} {
     lappend boxes [list [expr {$x0 - $lane_keepout}] $y1 [expr {$x1 + $lane_keepout}] [expr {$y1 + $lane_keepout}]]
   }

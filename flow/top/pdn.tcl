@@ -3,8 +3,10 @@
 # Connect the supplies
 # The lanes take VDD_LANE on their VDD pins; every other cell and macro of the top is on VDD. VSS is common.
 # The first rule that matches a pin decides its net, so the lanes' rules come first.
+set lanes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "are_lane"} {
+    lappend lanes $inst
     set name_pattern ^[regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]$
     add_global_connection -net VDD_LANE -inst_pattern $name_pattern -pin_pattern {^VDD$} -power
   }
@@ -56,12 +58,35 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Over a lane, M7 straps of VDD_LANE and VSS reach its M6 supply pins and rise to the mesh. The side halos fill the
 # channels between the lanes of the south arm, which hold no rows, so no scrap of the top's M7 is left there; the halo
 # above and below stays inside the top's row halo.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells are_lane -grid_over_boundary \
+set west_arm_east [tcl::mathfunc::min {*}[lmap inst $lanes {[$inst getBBox] xMax}]]
+set west_lanes {}
+set south_lanes {}
+foreach inst $lanes {
+  if {[[$inst getBBox] xMin] > $west_arm_east} {
+    lappend south_lanes [$inst getName]
+  } else {
+    lappend west_lanes [$inst getName]
+  }
+}
+define_pdn_grid -name lanes -voltage_domains CORE -macro -instances $west_lanes -grid_over_boundary \
   -halo {2.16 0.54 2.16 0.54}
 add_pdn_stripe -grid lanes -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
   -offset 1.0 -nets {VDD_LANE VSS}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8}
+
+# Denser M7 over the south arm
+# PSM draws a lane's current at the middle and the ends of its M6 supply pins, and most of the drop lies on M8, M9
+# and M7 on the way there; each via layer takes less than 0.15%. The top routes almost nothing on M7 over u_lane2
+# and u_lane3, so their straps stand at half the pitch. On the grid alone VSS went from 1.97% to 1.55% and VDD_LANE
+# from 1.84% to 1.79% (VDD 1.30%), and both rails now peak over u_lane0 and u_lane1, which keep their pitch.
+set south_m7_pitch 2.7
+define_pdn_grid -name south_lanes -voltage_domains CORE -macro -instances $south_lanes -grid_over_boundary \
+  -halo {2.16 0.54 2.16 0.54}
+add_pdn_stripe -grid south_lanes -layer M7 -width $m7_width -spacing [expr {$south_m7_pitch / 2 - $m7_width}] \
+  -pitch $south_m7_pitch -offset 1.0 -nets {VDD_LANE VSS}
+add_pdn_connect -grid south_lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid south_lanes -layers {M7 M8}
 
 # History macros from the M5 straps
 # Their supply pins are M4 stripes across the full width.
