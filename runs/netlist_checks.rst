@@ -27,3 +27,31 @@ start's folded load. The power-off run (check-poweroff, 26 minutes in Icarus) la
 The reset check reports ``scan_out`` as a note, not a failure: each chain ends on a datapath flop without reset
 (for instance ``u_lane3 ... gen_element[7].u_add.add_total[13]``), so a chain's end is unknown in functional mode until
 scan data is shifted in.
+
+Runs of 2026-12-24 on the routed netlists
+-----------------------------------------
+
+The checks ran again on the lane's final netlist and on the top's final netlist of run are_top_keepout
+(``NETLIST_TOP`` set to that build's final.v; the top of run are_top_guides has the same synthesis and differs in its
+buffers and sizes only).
+
+========================  ===========================================================================  ======  ======
+check                     what it ran                                                                  result  time
+========================  ===========================================================================  ======  ======
+check-scan                chains 0 to 2 (4,976, 4,977 and 39 flops) and the four lanes' (2,573 each)    PASS    512 s
+                          flushed, each length and inversion as traced
+check-scan-selftest       a lane chain cut at flop 1,286 of 2,573 fails                                PASS    73 s
+check-poweroff            RTL top with the lane netlists (1,587 s), then the top's final netlist by     PASS    2,301 s
+                          the target's script alone, after the first run of the target was stopped:
+                          rail off for 201 cycles with 0 unknown events, then the sustained test,
+                          32,000 elements per kilocycle and 14 cycles of amax latency
+check-mbist-netlist       algorithms 0, 2 and 7 clean, then a stuck-at-0 bit in the second history     PASS    1,232 s
+                          macro found at index 33
+check-xreset              RTL and netlist, 400 cycles after both resets: no control output unknown     PASS    202 s
+check-xreset-selftest     the netlist with the flop behind pwr_iso_ack fed from its own output fails   PASS    170 s
+check-poweroff-selftest   the RTL top with one clamp of lane 0 replaced by a buffer fails: the relay    PASS    1,588 s
+                          ``u_egress.res_relay[0]`` goes unknown with the rail off
+========================  ===========================================================================  ======  ======
+
+On the netlist, 381 of the 382 output bits were known when the rail went off (all 382 on the RTL top), which the
+check allows; the unknown bit was not identified.

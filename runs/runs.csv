@@ -40,3 +40,8 @@ are_top_keepout,2026-12-24,are_top,5_route (iteration 20; keep-outs at the lanes
 are_top_final4,2026-12-24,are_top,6_final (ECO without repair; full sign-off top_rec4 OPEN 23 passed),-400.6,-7428,-3.9,,33,7794.5,,4d3e4de
 are_top_trial_a,2026-12-24,are_top,5_route global route only (amax port under u_lane1; APB under the west strip),-297.8,-58745.7,-91.8,28379,,,,0833994
 are_top_trial_f,2026-12-24,are_top,4_route_repair first global route only (ingress registers in the channel; BIST engine between the history columns),-748.4 (before repair),-480302.3 (before repair),-7.0,53178,,,,0833994
+are_top_guides_trial1,2026-12-24,are_top,4_route_repair ad hoc (one round; repaired nets routed incrementally; clock tree database of are_top_keepout),-194.6,-624.0,-1.7,25335 (cugr wire overflow before repair),,,,8a07ab3
+are_top_guides_trial_hold30,2026-12-24,are_top,4_route_repair ad hoc (hold margin 30 ps everywhere; stopped by RSZ-0060 after 11036 hold buffers; no database),,,,25335 (cugr wire overflow before repair),,,,8a07ab3
+are_top_guides_trial2,2026-12-24,are_top,4_route_repair ad hoc (two rounds each routed incrementally; hold uncertainty 18 ps at the lanes' clock pins; clock tree database of are_top_keepout),-269.9,-700.4,14.1,25335 (cugr wire overflow before repair),,,,8a07ab3
+are_top_guides,2026-12-24,are_top,4_route_repair (two rounds each routed incrementally; guides kept for the routing stage),2.4,0.0,6.4,25951 (cugr wire overflow before repair),,,,152bcfb
+are_top_guides_route,2026-12-24,are_top,5_route on the repair stage's guides (stopped in iteration 12 of 20; no database),8.1 (global route guides),0.0 (global route guides),-53.6 (global route guides; input ports),,482 (after iteration 11),,,152bcfb

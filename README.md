@@ -18,6 +18,15 @@ open check has its row in `signoff/pending`. Setup misses by 400.6 ps at SS insi
 amax port's outputs, hold by 3.9 ps at FF; 33 routing markers and one short stand at u_lane1's west edge, and VSS
 drops 2.12% against 2%.
 
+The flow has since changed (commit 152bcfb, `runs/are_top_guides.rst`): the repair at global route runs two rounds,
+each followed by an incremental global route of the nets it changed, and the routing stage routes in detail on those
+guides instead of a global route of its own; the M7 straps over u_lane2 and u_lane3 stand at half the pitch; the
+keep-out along u_lane1's west edge is gone; and repair sees 18 ps of hold uncertainty at the lanes' clock pins. On
+this flow the top's global route after repair reads +2.4 ps setup at SS with 107 slew misses (against -397.2 ps on
+the routing stage's own global route before), and the grid alone drops VSS 1.55%. Its detailed route converged far
+more slowly than before (482 markers after iteration 11 of 20) and was stopped with the working session, so no
+sign-off has run on it.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
@@ -39,6 +48,8 @@ drops 2.12% against 2%.
 | Top routed setup and hold WNS, every mode and corner | at least 0 | setup -400.6 ps at SS (116 endpoints), -142.4 ps at TT; output setup -422.4 ps at SS, -189.8 ps at FF; hold -3.9 ps at FF (7 endpoints); route without the ECO repair (top_rec3: -541.8 ps, 339 endpoints) | top_rec4 on are_top_keepout, 4d3e4de |
 | Top slew and capacitance | Liberty's and the SDC's limits | 1,051 slew and 14 capacitance misses at SS | top_rec4 |
 | Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
+| Top repair at global route, routed incrementally (flow of 152bcfb) | - | +2.4 ps setup at SS, hold +6.4 ps at FF, 107 slew misses, on the guides that the routing stage then routes (-397.2 ps when that stage routed globally again) | are_top_guides, 152bcfb (runs/are_top_guides.rst) |
+| Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
 | Top static IR drop at 1x (top share) | 2.0% | VSS 2.12%, VDD_LANE and VDD within 2% with the bump array 25 um east (VDD_LANE 2.43%, VSS 2.19% before it) | top_rec4; top_rec3 (ir alone) |
 | Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
@@ -50,7 +61,7 @@ drops 2.12% against 2%.
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | on are_top_keepout: flat timing FAIL (setup -400.6 ps SS, hold -14.1 ps FF into u_lane1), targets FAIL (free-area utilization 36.5% of cells); on build/top5: scan flush, memory BIST, reset and four-state power-off PASS, not run again | `make flat-timing`, `check-targets` on are_top_keepout (runs/are_top_keepout.rst); `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` on build/top5 (runs/are_top_first_signoff.rst) |
+| Own checks on the top's final netlist | pass | on are_top_keepout: flat timing FAIL (setup -400.6 ps SS, hold -14.1 ps FF into u_lane1), targets FAIL (free-area utilization 36.5% of cells); scan flush, memory BIST, reset and four-state power-off PASS with their self-tests (runs/netlist_checks.rst) | `make flat-timing`, `check-targets` on are_top_keepout (runs/are_top_keepout.rst); `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` and self-tests on are_top_keepout's netlist, 8a07ab3 (runs/netlist_checks.rst) |
 | Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (23 passed, 6 open, none failed) | are_lane_record, 37969b5; top_rec4, 4d3e4de |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
@@ -81,14 +92,19 @@ Open, with their records in `runs/` and `signoff/pending`:
   u_lane2 and its port and buffer registers north of u_lane1, the egress's FIFO read select and its head registers,
   the top BIST engine 200 um from the history macros, and the amax port 155 um from its registers. Moving the amax
   pins under u_lane1 (trial A) and holding the ingress's registers in the channel (trial F) both came out worse at
-  global route (runs/are_top_keepout.rst), as did the trials of runs/are_top_trials.rst. Next: room for the ingress
-  north of the history columns or in a taller channel, and the ECO stage's repair run through;
+  global route (runs/are_top_keepout.rst), as did the trials of runs/are_top_trials.rst. The flow of commit 152bcfb
+  keeps the repair's routes for detailed routing and reaches +2.4 ps at global route, but its detailed route had not
+  ended (482 markers after iteration 11 of 20, against 31 on the old guides), since the incremental global route
+  places the changed nets without the other nets' usage. Next: an incremental route that sees every net, room for
+  the ingress north of the history columns or in a taller channel, and the ECO stage's repair run through;
 - the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours in the detailed router, before it wrote a database;
 - routing, LVS and DRC: 33 markers, one short (VSS with three nets) and 4 M6.AUX.3 markers at u_lane1's west edge,
   where top nets climb to M7 in the 5.7 um gap between the east history column and the lane. The keep-out along the
-  lanes' edges cleared u_lane0's edge but narrowed that gap; the next route should drop it there and keep the west
-  strip's southbound nets out of the gap;
-- the IR drop: VSS 2.12% at u_lane2 against 2% (run top_rec4, bump array 25 um east); VDD_LANE and VDD are met;
+  lanes' edges cleared u_lane0's edge but narrowed that gap. The flow of commit 152bcfb drops it there; no route of
+  that flow has ended yet;
+- the IR drop: VSS 2.12% at u_lane2 against 2% (run top_rec4, bump array 25 um east); VDD_LANE and VDD are met.
+  The M7 straps at half the pitch over u_lane2 and u_lane3 (commit 152bcfb) bring the grid-only figure from 1.97% to
+  1.55%, which sign-off has not yet judged;
 - `make signoff` has not been run end to end from a clean checkout: the lane's and the top's detailed routes take
   about two hours each and the two sign-off runs about 80 minutes more, beyond one working session; with the stages'
   digests a run can now go on where the last one stopped;
