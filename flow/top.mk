@@ -73,7 +73,9 @@ $(eval $(call top_digest,place,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/sc
   flow/top/place_stage.tcl flow/top/place.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,cts,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/place.sha256 $(TOP_COMMON) \
   flow/common/corners.tcl flow/common/cts.tcl flow/top/cts.tcl sdc/are_top.sdc $(TOP_LANE_VIEWS)/are_lane_fast.lib))
-$(eval $(call top_digest,route_repair,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/cts.sha256 $(TOP_COMMON) \
+$(eval $(call top_digest,groute,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/cts.sha256 $(TOP_COMMON) \
+  flow/common/corners.tcl flow/top/groute_stage.tcl flow/top/cts.tcl flow/top/route.tcl sdc/are_top.sdc))
+$(eval $(call top_digest,route_repair,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/groute.sha256 $(TOP_COMMON) \
   flow/common/corners.tcl flow/top/route_repair.tcl flow/top/cts.tcl flow/top/route.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,route,$(TOP_ROUTE_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD), \
   $(TOP_DIGEST)/route_repair.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/top/route_stage.tcl flow/top/cts.tcl \
@@ -183,9 +185,12 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_DIGEST)/cts.sha256
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/common/cts.tcl
 
-# Global route and repair, then detailed routing on its guides in a session of its own
+# Global route, then repair and incremental global route in a session of their own, then detailed routing on the
+# guides in a third
 top-route: $(TOP_BUILD)/5_route.odb
-$(TOP_BUILD)/4_route_repair.odb: $(TOP_BUILD)/4_cts.odb $(TOP_DIGEST)/route_repair.sha256
+$(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_DIGEST)/groute.sha256
+	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_groute.log flow/top/groute_stage.tcl
+$(TOP_BUILD)/4_route_repair.odb: $(TOP_BUILD)/4_groute.odb $(TOP_DIGEST)/route_repair.sha256
 	$(TOP_ROUTE_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_route_repair.log flow/top/route_repair.tcl
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb $(TOP_DIGEST)/route.sha256
 	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
