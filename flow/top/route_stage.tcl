@@ -12,19 +12,17 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Check the repair stage's guides
-# The detailed router follows the guides that the repair stage left, with its repairs routed, rather than a new
-# global route.
-set unguided 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    puts "route: net [$net getName] has no guides"
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  error "route: $unguided nets of the input have no guides"
-}
+# Route globally again, on the repaired netlist
+# Detailed routing did not converge on the repair stage's own guides. On those of commit 152bcfb, where the repaired
+# nets were routed without the other nets' usage, it had 482 markers after iteration 11 of 20 (run are_top_guides);
+# on those of commit 3df5d9d, routed against every net's usage at twice FastRoute's capacity, it had 37,957 after
+# iteration 0 and 26,715 halfway through iteration 1, which took 19 minutes to get there (run are_top_usage, stopped).
+# A global route of the whole repaired netlist on the three-dimensional router converged to 31 markers in run
+# are_top_keepout, at the price of its detours (-397.2 ps setup at SS against the repair's +20.2 ps). Until the
+# repair's routes can be kept, the stage routes globally again.
+set_layer_adjustment $layer_adjustment
+pin_access
+global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
