@@ -45,3 +45,10 @@ are_top_guides_trial_hold30,2026-12-24,are_top,4_route_repair ad hoc (hold margi
 are_top_guides_trial2,2026-12-24,are_top,4_route_repair ad hoc (two rounds each routed incrementally; hold uncertainty 18 ps at the lanes' clock pins; clock tree database of are_top_keepout),-269.9,-700.4,14.1,25335 (cugr wire overflow before repair),,,,8a07ab3
 are_top_guides,2026-12-24,are_top,4_route_repair (two rounds each routed incrementally; guides kept for the routing stage),2.4,0.0,6.4,25951 (cugr wire overflow before repair),,,,152bcfb
 are_top_guides_route,2026-12-24,are_top,5_route on the repair stage's guides (stopped in iteration 12 of 20; no database),8.1 (global route guides),0.0 (global route guides),-53.6 (global route guides; input ports),,482 (after iteration 11),,,152bcfb
+are_top_usage_trial_cugr_flag,2026-12-25,are_top,4_route_repair ad hoc (-use_cugr on the incremental calls; changed nets named by grt::update_cugr_net; guides identical to are_top_guides for all 55124 nets; route stopped),2.4,0.0,6.4,25951 (cugr wire overflow before repair),,,,152bcfb
+are_top_usage_trial_reserve,2026-12-25,are_top,4_route_repair ad hoc (guides loaded as FastRoute usage with the global route's reserve; stopped by GRT-0183 on net8341 in round 1),22.7 (after repair 1),0.0,33.3,25951 (cugr wire overflow of 4_groute),,,,3df5d9d
+are_top_usage_trial_full,2026-12-25,are_top,4_route_repair (guides loaded as FastRoute usage at full track count; stopped by GRT-0183 on net12014 in round 1),22.7 (after repair 1),0.0,33.3,25951 (cugr wire overflow of 4_groute),,,,3df5d9d
+are_top_usage_trial_1p5,2026-12-25,are_top,4_route_repair ad hoc (guides loaded as FastRoute usage at 1.5 times the track count; stopped by GRT-0183 on net10309 in round 1),22.7 (after repair 1),0.0,33.3,25951 (cugr wire overflow of 4_groute),,,,3df5d9d
+are_top_usage_trial_crit10,2026-12-25,are_top,global route ad hoc (cugr from scratch with -critical_nets_percentage 10 on the repaired netlist of are_top_guides),-368.1,-11643.4,5.1,27892 (cugr wire overflow),,,,3df5d9d
+are_top_usage,2026-12-25,are_top,4_route_repair (guides of the global route stage loaded as FastRoute usage at twice the track count; two rounds),10.5,0.0,-47.2 (input ports; flow constraints),38582 (FastRoute count at twice the capacity),,,,3df5d9d
+are_top_usage_route,2026-12-25,are_top,5_route on the repair stage's guides (stopped in iteration 1 of 20; no database),,,,,37957 (after iteration 0),,,3df5d9d
