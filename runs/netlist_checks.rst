@@ -55,3 +55,21 @@ check-poweroff-selftest   the RTL top with one clamp of lane 0 replaced by a buf
 
 On the netlist, 381 of the 382 output bits were known when the rail went off (all 382 on the RTL top), which the
 check allows; the unknown bit was not identified.
+
+Runs of 2026-12-25 on the routed netlist of run are_top_reroute
+---------------------------------------------------------------
+
+The checks ran on the top's final netlist of build/top (run are_top_reroute, commit e2ebaeb) and the lane's final
+netlist, by their make targets, while sign-off top_rec5 ran beside them.
+
+========================  ===========================================================================  ======  ======
+check                     what it ran                                                                  result  time
+========================  ===========================================================================  ======  ======
+check-scan                chains 0 to 2 (4,976, 4,977 and 39 flops) and the four lanes' (2,573 each)    PASS    310 s
+                          flushed, each length and inversion as traced
+check-xreset              RTL and netlist, 400 cycles after both resets: no control output unknown     PASS    179 s
+check-mbist-netlist       algorithms 0, 2 and 7 clean, then the injected stuck-at bit found at index 33 PASS    1,180 s
+check-poweroff            started; it had not ended when this record was written                       -       -
+========================  ===========================================================================  ======  ======
+
+The self-tests were not run again on this netlist.

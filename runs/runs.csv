@@ -52,3 +52,5 @@ are_top_usage_trial_1p5,2026-12-25,are_top,4_route_repair ad hoc (guides loaded 
 are_top_usage_trial_crit10,2026-12-25,are_top,global route ad hoc (cugr from scratch with -critical_nets_percentage 10 on the repaired netlist of are_top_guides),-368.1,-11643.4,5.1,27892 (cugr wire overflow),,,,3df5d9d
 are_top_usage,2026-12-25,are_top,4_route_repair (guides of the global route stage loaded as FastRoute usage at twice the track count; two rounds),10.5,0.0,-47.2 (input ports; flow constraints),38582 (FastRoute count at twice the capacity),,,,3df5d9d
 are_top_usage_route,2026-12-25,are_top,5_route on the repair stage's guides (stopped in iteration 1 of 20; no database),,,,,37957 (after iteration 0),,,3df5d9d
+are_top_reroute_groute,2026-12-25,are_top,5_route global route (cugr from scratch on the repaired netlist),-240.2,-7413.6,-56.4 (input ports; flow constraints),27545 (cugr wire overflow),,,,e2ebaeb
+are_top_reroute,2026-12-25,are_top,6_eco extracted before repair (repair left out; TOP_ECO_REPAIR=0),-504.3,-24789.5,-20.7,,14 (shorts after iteration 20),8081,54125,e2ebaeb

@@ -7,25 +7,27 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level (run are_top_keepout, build/top, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_reroute, build/top, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
 run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`). The top is routed on the lane-mouth
-floorplan with a clock tree of regional roots, a repair at global route, routing keep-outs along the lanes' edges and
-the bump array 25 um east (`runs/are_top_keepout.rst`), and its full, recorded sign-off run on the route without the
-ECO repair (run top_rec4) ends **SIGNOFF OPEN, 23 passed (open: routing, ir, drc, lvs, slack, electrical)**; every
-open check has its row in `signoff/pending`. Setup misses by 400.6 ps at SS inside the egress and by 422.4 ps on the
-amax port's outputs, hold by 3.9 ps at FF; 33 routing markers and one short stand at u_lane1's west edge, and VSS
-drops 2.12% against 2%.
+floorplan with a clock tree of regional roots, a repair at global route and the bump array 25 um east, now on the
+flow of commit e2ebaeb (run are_top_reroute, `runs/are_top_reroute.rst`), and its full, recorded sign-off run on the
+route without the ECO repair (run top_rec5) ends **SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical)**; every open check has its row in
+`signoff/pending`. Setup misses by 504.3 ps at SS inside the egress and by 337.7 ps on the amax port's outputs, hold
+by 20.7 ps at FF on the relays into u_lane0, and 14 routing shorts stand at u_lane1's west edge; the IR drop is now
+within 2% on all three rails. The run before it, top_rec4 on run are_top_keepout, read -400.6 ps setup, -3.9 ps hold
+and VSS 2.12%.
 
-The flow has since changed (commit 152bcfb, `runs/are_top_guides.rst`): the repair at global route runs two rounds,
-each followed by an incremental global route of the nets it changed, and the routing stage routes in detail on those
-guides instead of a global route of its own; the M7 straps over u_lane2 and u_lane3 stand at half the pitch; the
-keep-out along u_lane1's west edge is gone; and repair sees 18 ps of hold uncertainty at the lanes' clock pins. On
-this flow the top's global route after repair reads +2.4 ps setup at SS with 107 slew misses (against -397.2 ps on
-the routing stage's own global route before), and the grid alone drops VSS 1.55%. Its detailed route converged far
-more slowly than before (482 markers after iteration 11 of 20) and was stopped with the working session, so no
-sign-off has run on it.
+The flow has since changed twice. Commit 152bcfb put the M7 straps over u_lane2 and u_lane3 at half the pitch,
+dropped the keep-out along u_lane1's west edge, gave the repair 18 ps of hold uncertainty at the lanes' clock pins,
+and made the repair at global route route its nets incrementally (`runs/are_top_guides.rst`). Commit 3df5d9d moved the
+global route into a stage of its own, so that the repair's incremental route sees every other net's route
+(`runs/are_top_usage.rst`): the repair then reads +10.5 ps setup at SS on its own routes. Detailed routing did not
+converge on those routes (37,957 markers after iteration 0), so commit e2ebaeb routes the repaired netlist globally
+again before detailed routing. That build (run are_top_reroute, `runs/are_top_reroute.rst`) routed to 14 shorts at
+u_lane1's west edge. Its extracted setup is -504.3 ps at SS, since the new global route detours what the repair had
+fixed. Its full sign-off (run top_rec5, `runs/are_top_signoff_rec5.txt`) ends SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical).
 
 ## Targets and results
 
@@ -44,13 +46,13 @@ sign-off has run on it.
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | 33 after iteration 20, all at u_lane1's west edge, with the keep-outs (8 at three lanes' edges without them, 2 on the single-tree route, 5,583 on the first) | are_top_keepout, 0833994 (runs/are_top_keepout.rst); are_top_route_repair; are_top_route_gap; are_top_route_first |
-| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -400.6 ps at SS (116 endpoints), -142.4 ps at TT; output setup -422.4 ps at SS, -189.8 ps at FF; hold -3.9 ps at FF (7 endpoints); route without the ECO repair (top_rec3: -541.8 ps, 339 endpoints) | top_rec4 on are_top_keepout, 4d3e4de |
-| Top slew and capacitance | Liberty's and the SDC's limits | 1,051 slew and 14 capacitance misses at SS | top_rec4 |
+| Top detailed route, markers | none | 14 shorts after iteration 20, all on M6 at u_lane1's west edge, on the repaired netlist routed globally again (33 with the keep-outs of are_top_keepout; 37,957 after iteration 0 on the repair's own incremental routes, stopped; 482 after iteration 11 on those of 152bcfb, stopped) | are_top_reroute, e2ebaeb (runs/are_top_reroute.rst); are_top_keepout; are_top_usage; are_top_guides |
+| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -504.3 ps at SS (282 endpoints), -217.6 ps at TT, -37.0 ps at FF; output setup -337.7 ps at SS; hold -20.7 ps at FF (33 endpoints, relays into u_lane0); route without the ECO repair (top_rec4 on are_top_keepout: -400.6 ps, hold -3.9 ps) | top_rec5 on are_top_reroute, 5f5ebe4 |
+| Top slew and capacitance | Liberty's and the SDC's limits | 1,174 slew and 16 capacitance misses at SS (1,051 and 14 in top_rec4) | top_rec5 |
 | Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
-| Top repair at global route, routed incrementally (flow of 152bcfb) | - | +2.4 ps setup at SS, hold +6.4 ps at FF, 107 slew misses, on the guides that the routing stage then routes (-397.2 ps when that stage routed globally again) | are_top_guides, 152bcfb (runs/are_top_guides.rst) |
+| Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
 | Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
-| Top static IR drop at 1x (top share) | 2.0% | VSS 2.12%, VDD_LANE and VDD within 2% with the bump array 25 um east (VDD_LANE 2.43%, VSS 2.19% before it) | top_rec4; top_rec3 (ir alone) |
+| Top static IR drop at 1x (top share) | 2.0% | VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% with the M7 straps at half the pitch over u_lane2 and u_lane3 | top_rec5 on are_top_reroute, 5f5ebe4 (VSS 2.12% in top_rec4) |
 | Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
 | Top free-area utilization | 52% start | 44.0% at the floorplan, 47.8% placed (cells and macros) | are_top_place_corridor |
@@ -61,8 +63,8 @@ sign-off has run on it.
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | on are_top_keepout: flat timing FAIL (setup -400.6 ps SS, hold -14.1 ps FF into u_lane1), targets FAIL (free-area utilization 36.5% of cells); scan flush, memory BIST, reset and four-state power-off PASS with their self-tests (runs/netlist_checks.rst) | `make flat-timing`, `check-targets` on are_top_keepout (runs/are_top_keepout.rst); `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` and self-tests on are_top_keepout's netlist, 8a07ab3 (runs/netlist_checks.rst) |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (23 passed, 6 open, none failed) | are_lane_record, 37969b5; top_rec4, 4d3e4de |
+| Own checks on the top's final netlist | pass | on are_top_reroute: flat timing FAIL (setup -504.3 ps SS, hold -30.4 ps FF into u_lane0), targets FAIL (free-area utilization 37.3% of cells), scan flush, reset and memory BIST PASS; the four-state power-off run had not ended when this was written | `make flat-timing`, `check-targets`, `check-scan`, `check-xreset`, `check-mbist-netlist`, `check-poweroff` on are_top_reroute, e2ebaeb (runs/are_top_reroute.rst, runs/netlist_checks.rst); self-tests last run on are_top_keepout's netlist |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (24 passed, 5 open, none failed; IR now passes) | are_lane_record, 37969b5; top_rec5 on are_top_reroute, 5f5ebe4 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
@@ -86,25 +88,20 @@ project's own checks (`scripts/`: floorplan and targets, flat timing, netlist si
 a bad input. `make signoff` is written but was not run end to end.
 
 Open, with their records in `runs/` and `signoff/pending`:
-- the top's setup and electrical limits (run top_rec4): setup -400.6 ps at SS, output setup -422.4 ps on
-  amax_tx_data, hold -3.9 ps at FF, 1,051 slew and 14 capacitance misses. The south strip under u_lane1 is full, and
-  the worst paths run between registers of one unit that placement put apart: the ingress's control registers under
-  u_lane2 and its port and buffer registers north of u_lane1, the egress's FIFO read select and its head registers,
-  the top BIST engine 200 um from the history macros, and the amax port 155 um from its registers. Moving the amax
-  pins under u_lane1 (trial A) and holding the ingress's registers in the channel (trial F) both came out worse at
-  global route (runs/are_top_keepout.rst), as did the trials of runs/are_top_trials.rst. The flow of commit 152bcfb
-  keeps the repair's routes for detailed routing and reaches +2.4 ps at global route, but its detailed route had not
-  ended (482 markers after iteration 11 of 20, against 31 on the old guides), since the incremental global route
-  places the changed nets without the other nets' usage. Next: an incremental route that sees every net, room for
-  the ingress north of the history columns or in a taller channel, and the ECO stage's repair run through;
-- the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours in the detailed router, before it wrote a database;
-- routing, LVS and DRC: 33 markers, one short (VSS with three nets) and 4 M6.AUX.3 markers at u_lane1's west edge,
-  where top nets climb to M7 in the 5.7 um gap between the east history column and the lane. The keep-out along the
-  lanes' edges cleared u_lane0's edge but narrowed that gap. The flow of commit 152bcfb drops it there; no route of
-  that flow has ended yet;
-- the IR drop: VSS 2.12% at u_lane2 against 2% (run top_rec4, bump array 25 um east); VDD_LANE and VDD are met.
-  The M7 straps at half the pitch over u_lane2 and u_lane3 (commit 152bcfb) bring the grid-only figure from 1.97% to
-  1.55%, which sign-off has not yet judged;
+- the top's setup and electrical limits (run top_rec5): setup -504.3 ps at SS, output setup -337.7 ps on
+  amax_tx_data, hold -20.7 ps at FF on the relays into u_lane0, 1,174 slew and 16 capacitance misses. The worst paths
+  run between registers of one unit that placement put apart (the egress's FIFO read select and its head registers,
+  the amax port 155 um from its registers; runs/are_top_keepout.rst). The repair at global route fixes them on its own
+  routes (+10.5 ps at SS against every net's usage, flow of commit 3df5d9d), but detailed routing did not converge on
+  those routes (37,957 markers after iteration 0; 482 after iteration 11 on the usage-blind routes of 152bcfb), and
+  the global route from scratch that the routing stage now runs detours them again (-240.2 ps there, -504.3 ps
+  extracted). FastRoute's incremental mode stops with GRT-0183 on CUGR's routes below twice its capacity. Next: find
+  why the repair's own guides route so badly in detail, room for the ingress north of the history columns or in a
+  taller channel, and the ECO stage's repair run through;
+- the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours
+  in the detailed router, before it wrote a database;
+- routing, LVS and DRC: 14 shorts on M6 at u_lane1's west edge, where top nets meet the lane's VSS and VDD_LANE pins
+  (run top_rec5, two LVS shorts); the keep-out there in run are_top_keepout left 33 markers at the same edge;
 - `make signoff` has not been run end to end from a clean checkout: the lane's and the top's detailed routes take
   about two hours each and the two sign-off runs about 80 minutes more, beyond one working session; with the stages'
   digests a run can now go on where the last one stopped;
