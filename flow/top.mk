@@ -81,7 +81,7 @@ $(eval $(call top_digest,route,$(TOP_ROUTE_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITE
   $(TOP_DIGEST)/route_repair.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/top/route_stage.tcl flow/top/cts.tcl \
   flow/top/route.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,eco,$(TOP_ROUTE_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-  $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/route.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/common/eco.tcl \
+  $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/route.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/top/eco_stage.tcl \
   flow/top/cts.tcl flow/top/route.tcl flow/top/eco.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,final,$(TOP_ROUTE_ENV) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIB_FILES) $(TOP_OPENROAD), \
   $(TOP_DIGEST)/eco.sha256 $(TOP_COMMON) flow/common/final.tcl flow/top/eco.tcl $(TOP_LANE_VIEWS)/are_lane_typical.lib))
@@ -196,12 +196,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb $(TOP_DIGEST)/route.sh
 	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
 	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/top/route_stage.tcl
 
-# Repair of what extracted timing finds at both corners, then fill
+# Repair on the extracted route, routing of the changed nets and those with markers, then fill (flow/top/eco_stage.tcl)
 top-eco: $(TOP_BUILD)/6_eco.odb
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_DIGEST)/eco.sha256
 	$(TOP_ROUTE_ENV) $(if $(TOP_ECO_REPAIR),ECO_REPAIR=$(TOP_ECO_REPAIR)) \
-	  $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) $(TOP_ROUTE_OPENROAD) \
-	  -log $(TOP_BUILD)/logs/6_eco.log flow/common/eco.tcl
+	  $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) \
+	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/top/eco_stage.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 # The GDS takes each lane from the lane flow's GDS. The kit's SRAMs have no layout, and the lanes' sum macros come
