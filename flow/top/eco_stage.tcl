@@ -47,9 +47,14 @@ if {!$repair} {
 }
 
 # Extract parasitics and read them at both corners
+# The placement estimate is set first: the SPEF then times every net, and the resizer still has the estimate by
+# which it builds new buffer trees. Without it every rebuffering of a net failed (RSZ-0075, makeBufferedNet) and the
+# setup repair on this database stopped at -273.5 ps at SS; with it, an ad hoc repair on the same extraction
+# (no routing) reached +20.3 ps, the setup margin (2026-12-25, runs/are_top_eco.rst).
 proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
