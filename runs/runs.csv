@@ -54,3 +54,7 @@ are_top_usage,2026-12-25,are_top,4_route_repair (guides of the global route stag
 are_top_usage_route,2026-12-25,are_top,5_route on the repair stage's guides (stopped in iteration 1 of 20; no database),,,,,37957 (after iteration 0),,,3df5d9d
 are_top_reroute_groute,2026-12-25,are_top,5_route global route (cugr from scratch on the repaired netlist),-240.2,-7413.6,-56.4 (input ports; flow constraints),27545 (cugr wire overflow),,,,e2ebaeb
 are_top_reroute,2026-12-25,are_top,6_eco extracted before repair (repair left out; TOP_ECO_REPAIR=0),-504.3,-24789.5,-20.7,,14 (shorts after iteration 20),8081,54125,e2ebaeb
+are_top_eco_repair,2026-12-25,are_top,6_eco repair on the extraction of are_top_reroute (stage of d7bf593; SPEF only; every rebuffering failed with RSZ-0075),-273.5,,,,,,,d7bf593
+are_top_eco,2026-12-25,are_top,6_eco extracted after repair and incremental routing of 2730 nets (stage of d7bf593; script edited during the run; database kept outside the repository; not signed off),-1135.3,-13203.2,8.8,GRT-0115 (incremental route ended with congestion),185 (after iteration 20),,,d7bf593
+are_top_eco_estimate,2026-12-25,are_top,ad hoc setup repair on the extraction of are_top_reroute with the placement estimate set before read_spef (no routing),20.3,0.0,-31.2 (before hold repair),,,,,d7bf593
+are_top_eco_scratch,2026-12-25,are_top,6_eco stage of 8218960 in a scratch folder through its incremental global route (stopped before detailed routing; new nets on the placement estimate),20.3,0.0,15.0 (repair figure with 15 ps margin),,,,,8218960

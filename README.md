@@ -29,6 +29,15 @@ again before detailed routing. That build (run are_top_reroute, `runs/are_top_re
 u_lane1's west edge. Its extracted setup is -504.3 ps at SS, since the new global route detours what the repair had
 fixed. Its full sign-off (run top_rec5, `runs/are_top_signoff_rec5.txt`) ends SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical).
 
+The top now has an ECO stage of its own (`flow/top/eco_stage.tcl`, commits d7bf593 and 8218960; `runs/are_top_eco.rst`).
+Run on that route (run are_top_eco), its repair on the extraction stopped at -273.5 ps, since every rebuffering
+failed without the placement estimate; routed, its database read -1,135.3 ps setup at SS with hold met and 185
+routing markers, because the incremental route sent the repair's new nets far round (`net13238`: 648.5 um of wire
+between pins 111 um apart). That database was not signed off. With the placement estimate set (commit 8218960) the
+same repair reaches +20.3 ps on its estimate, but its incremental guides show the same detours, and it has not been
+routed. Counting the routing stage's own detours traces them to the west strip's way to the south strip: 350 of the
+851 nets between the two run more than 50 um long, round the history columns.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
@@ -50,6 +59,8 @@ fixed. Its full sign-off (run top_rec5, `runs/are_top_signoff_rec5.txt`) ends SI
 | Top routed setup and hold WNS, every mode and corner | at least 0 | setup -504.3 ps at SS (282 endpoints), -217.6 ps at TT, -37.0 ps at FF; output setup -337.7 ps at SS; hold -20.7 ps at FF (33 endpoints, relays into u_lane0); route without the ECO repair (top_rec4 on are_top_keepout: -400.6 ps, hold -3.9 ps) | top_rec5 on are_top_reroute, 5f5ebe4 |
 | Top slew and capacitance | Liberty's and the SDC's limits | 1,174 slew and 16 capacitance misses at SS (1,051 and 14 in top_rec4) | top_rec5 |
 | Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
+| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | repair on the extraction -273.5 ps setup at SS without the placement estimate (every rebuffering failed), +20.3 ps with it (on the estimate, not routed); routed without it: setup -1,135.3 ps SS, -793.8 ps FF, hold +29.1 / +8.8 ps, 661 slew misses, 185 markers (not signed off; script edited during the run) | are_top_eco, d7bf593; 8218960 in a scratch run (runs/are_top_eco.rst) |
+| Top routing detours, west strip to south strip | - | 350 of 851 nets over 50 um longer than their pins' half perimeter (49,996 um in all); channel to west strip 175 of 384 | 5_route.odb of are_top_reroute, ad hoc count (runs/are_top_eco.rst) |
 | Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
 | Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
 | Top static IR drop at 1x (top share) | 2.0% | VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% with the M7 straps at half the pitch over u_lane2 and u_lane3 | top_rec5 on are_top_reroute, 5f5ebe4 (VSS 2.12% in top_rec4) |
@@ -95,15 +106,19 @@ Open, with their records in `runs/` and `signoff/pending`:
   routes (+10.5 ps at SS against every net's usage, flow of commit 3df5d9d), but detailed routing did not converge on
   those routes (37,957 markers after iteration 0; 482 after iteration 11 on the usage-blind routes of 152bcfb), and
   the global route from scratch that the routing stage now runs detours them again (-240.2 ps there, -504.3 ps
-  extracted). FastRoute's incremental mode stops with GRT-0183 on CUGR's routes below twice its capacity. Next: find
-  why the repair's own guides route so badly in detail, room for the ingress north of the history columns or in a
-  taller channel, and the ECO stage's repair run through;
-- the ECO stage's incremental repair on the top: its run with repair (2,103 nets changed) was stopped after 2 hours
-  in the detailed router, before it wrote a database;
+  extracted). FastRoute's incremental mode stops with GRT-0183 on CUGR's routes below twice its capacity. Next: room
+  at the west strip's south end for the nets to the south strip (below), then the ECO stage's repair routed without
+  detours;
+- the ECO stage on the top (`runs/are_top_eco.rst`): it now runs through, but its incremental global route sends
+  the repair's new nets far round (run are_top_eco: -1,135.3 ps setup at SS, 185 markers at u_lane0's and u_lane1's
+  west edges), and the stage of commit 8218960, whose repair rebuffers, has been run only to its global route,
+  where its guides show the same detours. The routing stage's detours come from the west strip's way to the south
+  strip past the history columns (15 um under them, gaps of 10.8 and 5.7 um), which is a floorplan matter;
 - routing, LVS and DRC: 14 shorts on M6 at u_lane1's west edge, where top nets meet the lane's VSS and VDD_LANE pins
   (run top_rec5, two LVS shorts); the keep-out there in run are_top_keepout left 33 markers at the same edge;
-- `make signoff` has not been run end to end from a clean checkout: the lane's and the top's detailed routes take
-  about two hours each and the two sign-off runs about 80 minutes more, beyond one working session; with the stages'
+- `make signoff` has not been run end to end from a clean checkout: the top's detailed route takes about two hours,
+  its ECO stage with the repair about three, the lane's flow about one and the two sign-off runs about 80 minutes
+  more, beyond one working session; with the stages'
   digests a run can now go on where the last one stopped;
 - the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
   are sized from track counts and the congestion asks for more room, not less;
