@@ -122,7 +122,12 @@ database): with the routing reserve of the flow (M2 to M4 0.25, M5 to M7 0.05) t
 113,048 um and left 1,617 overflow (M2 769, M3 352, M4 281), and the repaired database's guides came out as in the
 scratch run above (469 nets, 128,027 um). With twice the track count, as the repair at global route uses, they took
 75,277 um with no overflow and 255 nets over 50 um (70,068 um). So about half of the guide excess follows the
-reserve and the overflow it meets; the rest is there even in a grid that the changed nets use to 1.9%. The history
+reserve and the overflow it meets. The rest stays at twice the capacity, where the route's report counts the
+changed nets' demand at 1.9% of the resource. For example ``net13500``, from ``hold13504`` at (46.2, 112.2) um in
+the gap between the history columns to ``relay_acc_data[19]`` at (90.0, 111.1) um in the channel, 45 um apart, has
+its guides down the gap to y = 13 um, east along the south strip to the gap between u_lane1 and u_lane2
+(x = 204 to 208 um) and north again to the channel. The way east at y = 112 um, over the east history column and
+the lane mouth, was not taken. The history
 macros block only M1 to M4 (their LEF's obstructions), so M5 to M7 pass over them. Neither guide set has been
 routed in detail; guides at twice the capacity gave 37,957 markers after iteration 0 when 9,247 nets were changed
 (run are_top_usage).

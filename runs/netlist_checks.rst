@@ -72,4 +72,32 @@ check-mbist-netlist       algorithms 0, 2 and 7 clean, then the injected stuck-a
 check-poweroff            started; it had not ended when this record was written                       -       -
 ========================  ===========================================================================  ======  ======
 
-The self-tests were not run again on this netlist.
+The self-tests were not run again on this netlist on that day.
+
+Runs of 2026-12-25, second session, on the same netlists
+---------------------------------------------------------
+
+The same two final netlists (build/top/final.v of run are_top_reroute, unchanged; the lane's final netlist), by the
+make targets in the working tree at commits 82b2324 to 8218960, which change no check.
+
+========================  ===========================================================================  ======  ======
+check                     what it ran                                                                  result  time
+========================  ===========================================================================  ======  ======
+check-poweroff            RTL top with the lane netlists (1,480 s), then the top's final netlist        PASS    3,400 s
+                          (1,911 s): rail off for 201 cycles with 0 unknown events, no always-on flop
+                          or output unknown from the rail alone, then the sustained test, 32,000
+                          elements per kilocycle and 14 cycles of amax latency, on both
+check-poweroff-selftest   the RTL top with one clamp of lane 0 replaced by a buffer fails (POWEROFF     PASS    1,336 s
+                          FAIL, 201 errors)
+check-xreset-selftest     the netlist with the flop behind pwr_iso_ack fed from its own output fails   PASS    146 s
+check-scan-selftest       the lane netlist with a chain cut fails (chain 0: no offset carries the       PASS    69 s
+                          pattern)
+flat-timing-selftest      the four damaged inputs fail, among them the open lane clock pin             PASS    235 s
+check-targets-selftest    the damaged copies of the lane's final and the top's placed databases fail   PASS    38 s
+========================  ===========================================================================  ======  ======
+
+On the final netlist, 381 of the 382 output bits were known when the rail went off (382 of 382 on the RTL top), as
+in the run of 2026-12-24. With the rail on, the run notes always-on flops that go unknown during the power-up
+(``u_egress.incoming_word[100]`` on the netlist, ``u_egress.res_relay[0]`` on the RTL top); these notes are not
+failures of the check. Every check and self-test that ``make signoff`` lists has now passed or failed as recorded on
+this netlist: flat timing and targets fail (runs/are_top_reroute.rst), the rest pass.

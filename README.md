@@ -74,7 +74,7 @@ routed. Counting the routing stage's own detours traces them to the west strip's
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | on are_top_reroute: flat timing FAIL (setup -504.3 ps SS, hold -30.4 ps FF into u_lane0), targets FAIL (free-area utilization 37.3% of cells), scan flush, reset and memory BIST PASS; the four-state power-off run had not ended when this was written | `make flat-timing`, `check-targets`, `check-scan`, `check-xreset`, `check-mbist-netlist`, `check-poweroff` on are_top_reroute, e2ebaeb (runs/are_top_reroute.rst, runs/netlist_checks.rst); self-tests last run on are_top_keepout's netlist |
+| Own checks on the top's final netlist | pass | on are_top_reroute: flat timing FAIL (setup -504.3 ps SS, hold -30.4 ps FF into u_lane0), targets FAIL (free-area utilization 37.3% of cells), scan flush, reset, memory BIST and the four-state power-off run (3,400 s) PASS; every self-test PASS (fails on its damaged input) | `make flat-timing`, `check-targets`, `check-scan`, `check-xreset`, `check-mbist-netlist` on are_top_reroute, e2ebaeb; `check-poweroff` and the self-tests on the same netlists at 82b2324 to 8218960 (runs/are_top_reroute.rst, runs/netlist_checks.rst) |
 | Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (24 passed, 5 open, none failed; IR now passes) | are_lane_record, 37969b5; top_rec5 on are_top_reroute, 5f5ebe4 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
