@@ -128,9 +128,13 @@ the gap between the history columns to ``relay_acc_data[19]`` at (90.0, 111.1) u
 its guides down the gap to y = 13 um, east along the south strip to the gap between u_lane1 and u_lane2
 (x = 204 to 208 um) and north again to the channel. The way east at y = 112 um, over the east history column and
 the lane mouth, was not taken. The history
-macros block only M1 to M4 (their LEF's obstructions), so M5 to M7 pass over them. Neither guide set has been
-routed in detail; guides at twice the capacity gave 37,957 markers after iteration 0 when 9,247 nets were changed
-(run are_top_usage).
+macros block only M1 to M4 (their LEF's obstructions), so M5 to M7 pass over them. Guides at twice the capacity gave 37,957 markers after iteration 0 when 9,247 nets were changed
+(run are_top_usage). An ad hoc detailed route of this repaired database's guides at twice the capacity, iteration 0
+only (8 threads, 23 min 47 s), first stopped on DRT-1231 at the same pin as run are_top_eco
+(``u_chunk_ctrl.contributions[17]/SE``: the pin loses its access points in every ECO route of this database, and not
+through the repair's placement). With that cell's five nets cleared and routed globally again, it ended iteration 0
+with 20,778 markers, against 27,048 for the guides of run are_top_eco and 21,629 for the routing stage's route from
+scratch. The later iterations were not run.
 
 Where the routing stage detours: the west strip's way to the south strip
 ------------------------------------------------------------------------

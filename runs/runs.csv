@@ -58,3 +58,4 @@ are_top_eco_repair,2026-12-25,are_top,6_eco repair on the extraction of are_top_
 are_top_eco,2026-12-25,are_top,6_eco extracted after repair and incremental routing of 2730 nets (stage of d7bf593; script edited during the run; database kept outside the repository; not signed off),-1135.3,-13203.2,8.8,GRT-0115 (incremental route ended with congestion),185 (after iteration 20),,,d7bf593
 are_top_eco_estimate,2026-12-25,are_top,ad hoc setup repair on the extraction of are_top_reroute with the placement estimate set before read_spef (no routing),20.3,0.0,-31.2 (before hold repair),,,,,d7bf593
 are_top_eco_scratch,2026-12-25,are_top,6_eco stage of 8218960 in a scratch folder through its incremental global route (stopped before detailed routing; new nets on the placement estimate),20.3,0.0,15.0 (repair figure with 15 ps margin),,,,,8218960
+are_top_eco_trial_b,2026-12-25,are_top,ad hoc detailed route iteration 0 of the 8218960 repair with its changed nets routed globally at twice the track count (stopped after iteration 0),,,,0 (FastRoute at twice the capacity),20778 (after iteration 0),,,8218960
