@@ -76,6 +76,11 @@ buffer's net: ``in_data[155]`` to ``u_ingress.port_data[155]``, where ``wire1324
 drives 111.4 fF and the pin sees a 3.3 ns slew. Its net runs 648.5 um between pins 111.0 um apart (``net13238``,
 counted below): the incremental route detoured the repair's own nets.
 
+The stage names a congestion report for the incremental route (``-congestion_report_file`` of
+``global_route -end_incremental``). No run of this session wrote it at that path, with or without overflow, and the
+retry after DRT-1231 wrote it once into the working directory under the name of a net handle
+(``_c01a4a9b24560000_p_odb__dbNet``, moved to the kept build folder). The stage does not rely on that report.
+
 The run does not stand for a committed script. The stage's script was edited while the run went on, and
 OpenROAD's ``source`` reads a script as it executes it: the part after the routing loop was read from the edited
 file at shifted offsets, and the session ended on a Tcl error (``wrong # args`` for ``incr``) after it had written
