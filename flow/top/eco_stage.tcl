@@ -161,7 +161,13 @@ proc cells_near {block cell distance} {
 puts "eco: repair"
 set start [clock seconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_layer_adjustment $layer_adjustment
+# The incremental global routes of this stage count twice each layer's track count, as the repair at global route
+# does (flow/top/route_repair.tcl). They read every routed wire as usage, and with the routing stage's reserve on top
+# the changed nets met overflow and took long detours: on the repair of 8218960, 469 of 2,057 changed nets had
+# guides more than 50 um over their pins' half perimeter (128,027 um in all, 1,617 overflow); at twice the count, 255
+# nets (70,068 um) and no overflow, and an ad hoc detailed route of those guides ended iteration 0 with 20,778
+# markers against 27,048 for the reserve's (runs/are_top_eco.rst).
+set_layer_adjustment {M2-M7 -1.0}
 remove_fillers
 
 # Put back the wires kept before extraction
