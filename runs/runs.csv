@@ -59,3 +59,6 @@ are_top_eco,2026-12-25,are_top,6_eco extracted after repair and incremental rout
 are_top_eco_estimate,2026-12-25,are_top,ad hoc setup repair on the extraction of are_top_reroute with the placement estimate set before read_spef (no routing),20.3,0.0,-31.2 (before hold repair),,,,,d7bf593
 are_top_eco_scratch,2026-12-25,are_top,6_eco stage of 8218960 in a scratch folder through its incremental global route (stopped before detailed routing; new nets on the placement estimate),20.3,0.0,15.0 (repair figure with 15 ps margin),,,,,8218960
 are_top_eco_trial_b,2026-12-25,are_top,ad hoc detailed route iteration 0 of the 8218960 repair with its changed nets routed globally at twice the track count (stopped after iteration 0),,,,0 (FastRoute at twice the capacity),20778 (after iteration 0),,,8218960
+are_top_corner_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: u_lane1 and u_lane0 17.28 um higher; branch fp-corner),-372.7,-28738.5,-89.7,6126 (cugr wire overflow),,,,e6addad
+are_top_corner_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial; after the last incremental route),-328.5,-1942.6,-52.3,,,,,e6addad
+are_top_corner_trial,2026-12-25,are_top,5_route global route only (floorplan trial; routing stage's script stopped before detailed routing; not routed),-1079.8,-112304.7,-111.8,5922 (cugr wire overflow),,,,e6addad
