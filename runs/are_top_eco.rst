@@ -22,7 +22,7 @@ drives 124.8 fF of routed wire; the gate after it shows 922 ps. The next one, ``
 stage's global route detoured (below).
 
 Run are_top_eco (stage of commit d7bf593, ``make top-eco TOP_ECO_REPAIR=1 TOP_ROUTE_ITERATIONS=20``)
-------------------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------------------
 
 Repair on the extraction, with the SPEF as the only parasitics:
 
@@ -89,7 +89,7 @@ database, its log and its marker report are kept outside the repository (build f
 holds run are_top_reroute's ECO database again. A stage script must not be edited while a run reads it.
 
 Why the setup repair stopped: the placement estimate
----------------------------------------------------
+----------------------------------------------------
 
 An ad hoc session (no routing) read 5_route.odb and the same SPEF, but set ``estimate_parasitics -placement``
 before ``read_spef``, as the repair at global route does, then ran the same ``repair_design`` and ``repair_timing
@@ -110,12 +110,12 @@ The guides that the incremental route wrote for the changed nets, read from both
 detailed routing (ad hoc; each net's guide boxes summed by their longer side, which counts a box on each layer and
 so overstates a route, against the half perimeter of its pins):
 
-===========================  ==============  =======================  =======================
+===========================  ==============  ========================  =======================
 repaired database            changed nets    guides over 50 um longer  excess in all
-===========================  ==============  =======================  =======================
-run are_top_eco (d7bf593)    2,730           517                      130,163 um
-scratch run of 8218960       2,057           469                      128,027 um
-===========================  ==============  =======================  =======================
+===========================  ==============  ========================  =======================
+run are_top_eco (d7bf593)    2,730           517                       130,163 um
+scratch run of 8218960       2,057           469                       128,027 um
+===========================  ==============  ========================  =======================
 
 In run are_top_eco the net with the longest guide excess, ``net13238`` (1,405.6 um of guide, 111.0 um of half
 perimeter), routed to 648.5 um and carries the worst path after the repair. The repair of 8218960 leaves guides
@@ -166,10 +166,71 @@ through the 10.8 um gap between them and the 5.7 um gap to u_lane1, or over the 
 repairs cannot hold come from this corner, and the floorplan, not the repair, has to give it room: the macros
 higher or apart, or the west strip's logic that talks to the south strip near the corner.
 
+Run are_top_eco2: the stage of 6af7df2 through routing
+------------------------------------------------------
+
+Run of 2026-12-25 in build/top, ``make top-eco`` with ``TOP_ROUTE_ITERATIONS=20`` and the lane's views and GDS of
+build/lane (stage of commit 6af7df2: the placement estimate before the extraction, and the incremental routes at
+twice each layer's track count). The repair came out as in the scratch run of 8218960: 283 buffers in 533 nets and
+66 resized cells from ``repair_design``; setup to +20.3 ps on the estimate with 8 buffers, 1 removed and 119 resized
+cells; 584 hold buffers to +15.0 ps at FF; 2,054 nets changed and the 7 nets of the routing stage's markers
+cleared, 2,057 nets to route. The first detailed route stopped on DRT-1231 at ``u_chunk_ctrl.contributions[17]/SE``
+after 7 minutes, as in every ECO route of this database; the stage cleared that cell's five nets and routed again:
+
+=========  ==========
+iteration  markers
+=========  ==========
+0          23,725
+1          3,501
+2          2,614
+3          289
+4          185
+5          138
+6          112
+7          90
+10         41
+13         5
+16         3
+20         3
+=========  ==========
+
+2 h 11 min for the second detailed route (8 threads, 28.3 GB at the peak), 158 minutes from the repair's start to
+the end of routing; no antenna violation. The 3 markers are 2 shorts on M6 and M2 and one M2 spacing marker at
+u_lane1's west edge (x 71.27 to 73.00 um, y 37.4 and 44.0 um; nets net4810 and net9881), where the routing stage had
+left 14. Extracted after the repair::
+
+    eco after repair: slow setup_wns -1428.9, setup_tns -180952.6, hold_wns 26.1, hold_tns 0.0 ps
+    eco after repair: fast setup_wns -857.6, setup_tns -64079.3, hold_wns 12.4, hold_tns 0.0 ps
+    eco: left setup, 307, hold, 0, slew, 432, capacitance, 4
+
+Hold is met at both corners, the slew misses fall from 1,174 to 432 and the capacitance misses from 16 to 4, but
+setup is far worse than before the repair (-504.3 ps). The worst path, ``u_ingress.stage_slot`` to
+``u_ingress.acc_data[60]``, crosses two of the repair's new nets: ``wire13119`` (a BUFx16f of repair_design at
+(88, 109) um, in the channel above u_lane1) drives 106.2 fF to ``place3619`` and ``place3617`` at (19, 132) and
+(19, 109) um, 1,071.5 ps; ``wire13029`` drives 94.3 fF, 676.1 ps. The routed nets that exceed their pins' half
+perimeter most (``runs/probes/routed.py`` on 6_eco.odb: 716 nets over 50 um, 88,129 um in all) are of the same
+kind, between the macro channel or the port band and the channel above u_lane1 at its height:
+
+* ``net13461``, ``relay_acc_data[13]`` at (82, 111) um to ``hold13465`` at (45, 111) um: 37 um of half perimeter,
+  519 um routed;
+* ``_00183_``, ``wire13158`` at (71, 112) um to ``u_scale.candidate[465]`` and ``[410]`` at (87 to 92, 107) um:
+  26 um, 496 um;
+* ``net13115``, ``wire13119`` at (88, 109) um to ``place3619`` and ``place3617`` at (19, 132) and (19, 109) um:
+  92 um, 560 um;
+* ``net13158``, three cells at (47, 112 to 114) um in the macro channel: 38 um, 507 um.
+
+Twice the track count removed the incremental route's overflow but not the bottleneck: at the channel's height the
+west strip reaches the channel only over the east history column on M6, and the repair's new nets there cannot
+follow the routed wires' tracks. The repair fixes what it sees on the placement estimate, and its nets then cost
+more than they save. This database was not signed off; it is kept outside the repository (``top_eco2``), and
+build/top was brought back to the ECO stage without the repair (``TOP_ECO_REPAIR=0``), the build of the recorded
+sign-off top_rec5. ``make signoff`` now builds the top with those settings (``TOP_ROUTE_ITERATIONS=20
+TOP_ECO_REPAIR=0``), so that it rebuilds the recorded top and not this worse one.
+
 Next
 ----
 
-* Route the ECO's changed nets without these detours before running the stage of 8218960 through routing (about
-  3 hours on this design): around the routed wires the incremental route ends with congestion (GRT-0115) and
-  sends new nets far round.
-* The floorplan at the west strip's south end, above.
+* The stage of 8218960 and 6af7df2 ran through routing (run are_top_eco2, above) and made setup worse: the
+  repair's new nets cross the channel's west end, which the floorplan leaves no room to cross.
+* The floorplan: the west strip's way to the south strip (above) and into the channel above u_lane1
+  (runs/are_top_corner_trial.rst and the floorplan trials that follow it), before the ECO's repair is run again.

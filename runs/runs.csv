@@ -62,3 +62,4 @@ are_top_eco_trial_b,2026-12-25,are_top,ad hoc detailed route iteration 0 of the 
 are_top_corner_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: u_lane1 and u_lane0 17.28 um higher; branch fp-corner),-372.7,-28738.5,-89.7,6126 (cugr wire overflow),,,,e6addad
 are_top_corner_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial; after the last incremental route),-328.5,-1942.6,-52.3,,,,,e6addad
 are_top_corner_trial,2026-12-25,are_top,5_route global route only (floorplan trial; routing stage's script stopped before detailed routing; not routed),-1079.8,-112304.7,-111.8,5922 (cugr wire overflow),,,,e6addad
+are_top_eco2,2026-12-25,are_top,6_eco extracted after repair and incremental routing of 2057 nets (stage of 6af7df2: placement estimate; incremental routes at twice the track count; database kept outside the repository; not signed off),-1428.9,-180952.6,12.4,0 (FastRoute at twice the capacity),3 (after iteration 20),,,6af7df2
