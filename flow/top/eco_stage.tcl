@@ -83,9 +83,10 @@ proc count_violations {} {
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
 }
 puts "eco: found [join [count_violations] {, }]"
+# The stage is the session's main script, where return is an error, so the session ends here instead.
 if {!$repair} {
   puts "eco: repair left out (ECO_REPAIR=0)"
-  return
+  exit 0
 }
 
 # Record each net's pins with their cells' masters and places
