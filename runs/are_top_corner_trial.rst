@@ -1,5 +1,5 @@
-Floorplan trial: u_lane1 raised above the south arm's lanes
-============================================================
+Floorplan trials: u_lane1 raised, and the history columns opened at the channel
+================================================================================
 
 Run ``are_top_corner_trial`` of 2026-12-25: the top's flow of commit 6af7df2 with one change to the floorplan
 (``runs/are_top_trial_corner.diff``, on branch ``fp-corner``, commit e6addad), from the synthesized netlist of run
@@ -88,6 +88,59 @@ The hottest tiles have moved from the corner to the channel's west end (x 70 to 
 east from the west strip north of the south strip, and the ingress port nets and the ingress unit's cells in it
 (80 port registers and 431 other cells placed there) meet there. Raising u_lane1 moved the bottleneck to the channel
 instead of removing it.
+
+Trials gap and gapcorner: the history columns open at the channel's height
+---------------------------------------------------------------------------
+
+The channel above u_lane1 is reached from the west strip only over the east history column, whose macros block
+M1 to M4, so at the channel's height only M6 crosses into it. Run are_top_eco2 (runs/are_top_eco.rst) showed the
+same bottleneck after its repair: nets of 26 to 92 um between the macro channel or port band and the lane channel
+routed 496 to 560 um. Two more trials, started side by side on 4 threads each from the same synthesized netlist:
+
+* ``are_top_gap_trial`` (``runs/are_top_trial_gap.diff``, branch ``fp-gap``, c4e716d, on main's floorplan): each
+  history column's two macros stand apart by the channel, at its height (102.6 to 113.4 um), so that M2 and M4 run
+  from the port band and the macro channel straight into the lane channel; the core's top rises until the upper
+  macros fit (199.8 um), and the corridor under the columns grows from 13.9 to 17.5 um. Die 478.764 x 200.880 um,
+  free area 32,200 um2, 38.1% at the floorplan.
+* ``are_top_gapcorner_trial`` (``runs/are_top_trial_gapcorner.diff``, branch ``fp-gapcorner``, 854d0bc): the same on
+  the raised u_lane1 of the first trial; the columns open from 119.88 to 130.68 um, the corridor is 34.8 um and the
+  core's top 217.08 um. Die 478.764 x 218.160 um (L vertices (0, 0), (478.764, 0), (478.764, 103.68),
+  (209.304, 103.68), (209.304, 218.16), (0, 218.16)), free area 35,816 um2, 34.3% at the floorplan.
+
+==========================================  ================  ================  ================  ================
+                                             are_top_reroute   corner            gap               gapcorner
+==========================================  ================  ================  ================  ================
+clock tree, setup / hold at SS (ps)          +21.6 / +25.3     +25.6 / +34.5     +22.1 / +27.5     +21.9 / +18.0
+global route stage, overflow                 25,951            6,126             10,126            2,303
+wire length (um)                             768,861           694,171           718,542           644,738
+setup at SS (ps)                             -389.0            -372.7            -918.3            -478.2
+west-to-south guides 50 um long              544 of 847        353 of 842        399 of 715        298 of 849
+other nets so                                1,977             1,654             1,766             1,325
+10 um tiles over 70%, M4 / M6                55 / 35           28 / 12           38 / 19           25 / 1
+repair stage, setup at SS at its end (ps)    +10.5             -328.5            -851.3            +4.7
+slew misses at its end                       122               114               384               53
+routing stage's global route, overflow       27,545            5,922             not run           2,301
+wire length (um)                             786,813           700,340           not run           647,065
+setup at SS (TNS) (ps)                       -240.2 (-7,414)   -1,079.8          not run           -702.5 (-2,269)
+                                                               (-112,305)
+setup at FF (ps)                             -18.4             -316.1            not run           -79.1
+hold at SS / FF (ps)                         +22.1 / -56.4     -96.8 / -111.8    not run           -9.4 / -28.1
+==========================================  ================  ================  ================  ================
+
+The gap alone ran its worst path to the amax port: ``output392``, the buffer of ``amax_tx_data[12]``, drove 167.3 fF
+to its pin at the south edge under the west strip (1,354.5 ps), and the repair stage ended at -851.3 ps with 384
+slew misses; its routing stage was not run. Together the two changes open both ways: the global route's overflow
+falls to a twelfth, the guides' detours to two thirds or less, and the repair stage ends at +4.7 ps with 53 slew
+misses. The routing stage's own global route reads -702.5 ps at SS but -2,269 ps of TNS, against -7,414 ps for
+are_top_reroute: a few endpoints, where are_top_reroute's misses were spread over hundreds. The price is die
+area: the bounding box grows from 88,935 to 104,447 um2, and the free area's utilization at the floorplan falls
+from 42.3% to 34.3%, further below the specification's 52%.
+
+An error in the trial scripts: the ad hoc routing-stage runs of the gap and gapcorner trials were built from a dry
+run of make taken before their clock tree stage, so after the repair stage they started the clock tree stage again
+in the same build folders. Both were stopped within 11 minutes, before they wrote anything but the clock tree's
+log (``logs/4_cts.log`` of both folders is that partial rerun; the figures above come from make's own output). The
+routing stage of gapcorner was then started by make itself (below).
 
 Decision
 --------

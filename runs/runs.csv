@@ -63,3 +63,8 @@ are_top_corner_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: u_lane
 are_top_corner_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial; after the last incremental route),-328.5,-1942.6,-52.3,,,,,e6addad
 are_top_corner_trial,2026-12-25,are_top,5_route global route only (floorplan trial; routing stage's script stopped before detailed routing; not routed),-1079.8,-112304.7,-111.8,5922 (cugr wire overflow),,,,e6addad
 are_top_eco2,2026-12-25,are_top,6_eco extracted after repair and incremental routing of 2057 nets (stage of 6af7df2: placement estimate; incremental routes at twice the track count; database kept outside the repository; not signed off),-1428.9,-180952.6,12.4,0 (FastRoute at twice the capacity),3 (after iteration 20),,,6af7df2
+are_top_gap_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: history columns open at the channel's height; branch fp-gap),-918.3,-285839.7,-39.1,10126 (cugr wire overflow),,,,c4e716d
+are_top_gap_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial gap; after the last incremental route),-851.3,-181905.0,1.9,,,,,c4e716d
+are_top_gapcorner_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: u_lane1 raised and the history columns open at the channel; branch fp-gapcorner),-478.2,-5691.2,-45.2 (input ports; flow constraints),2303 (cugr wire overflow),,,,854d0bc
+are_top_gapcorner_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial gapcorner; after the last incremental route),4.7,0.0,-33.2 (input ports; flow constraints),,,,,854d0bc
+are_top_gapcorner_trial,2026-12-25,are_top,5_route global route (floorplan trial gapcorner; routing stage's own global route before detailed routing),-702.5,-2269.4,-28.1,2301 (cugr wire overflow),,,,854d0bc

@@ -29,14 +29,21 @@ again before detailed routing. That build (run are_top_reroute, `runs/are_top_re
 u_lane1's west edge. Its extracted setup is -504.3 ps at SS, since the new global route detours what the repair had
 fixed. Its full sign-off (run top_rec5, `runs/are_top_signoff_rec5.txt`) ends SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical).
 
-The top now has an ECO stage of its own (`flow/top/eco_stage.tcl`, commits d7bf593 and 8218960; `runs/are_top_eco.rst`).
-Run on that route (run are_top_eco), its repair on the extraction stopped at -273.5 ps, since every rebuffering
-failed without the placement estimate; routed, its database read -1,135.3 ps setup at SS with hold met and 185
-routing markers, because the incremental route sent the repair's new nets far round (`net13238`: 648.5 um of wire
-between pins 111 um apart). That database was not signed off. With the placement estimate set (commit 8218960) the
-same repair reaches +20.3 ps on its estimate, but its incremental guides show the same detours, and it has not been
-routed. Counting the routing stage's own detours traces them to the west strip's way to the south strip: 350 of the
-851 nets between the two run more than 50 um long, round the history columns.
+The top has an ECO stage of its own (`flow/top/eco_stage.tcl`; `runs/are_top_eco.rst`). Its repair on the extracted
+route rebuffers with the placement estimate set (commit 8218960), and its incremental routes count twice each
+layer's tracks (commit 6af7df2). Run through routing on the route of are_top_reroute (run are_top_eco2), it met hold
+at both corners, cut the slew misses from 1,174 to 432 and the routing markers from 14 to 3, but setup fell to
+-1,428.9 ps at SS: the repair's new nets between the west strip and the channel above u_lane1 routed up to 560 um
+between pins 26 to 92 um apart. The first run of the stage (are_top_eco) had read -1,135.3 ps. Neither database was
+signed off. `make signoff` therefore builds the top with the recorded sign-off's settings (`TOP_ROUTE_ITERATIONS=20
+TOP_ECO_REPAIR=0`), and build/top rebuilt so at commit 532f742 gives top_rec5's database again (final DEF and netlist
+byte-identical). The routing detours come from the floorplan: the west strip reaches the south strip through a
+14 um corridor under the history columns, and the channel above u_lane1 only over the east column on M6. Three
+floorplan trials, taken to the routing stage's global route and not on main (`runs/are_top_corner_trial.rst`), test
+both ways: raising u_lane1 by 17.28 um relieves the corner but overloads the channel's west end (-1,079.8 ps);
+opening the history columns at the channel's height alone sends the amax port's nets round (-851.3 ps after the
+repair stage); both together cut the overflow from 27,545 to 2,301 and the repair stage ends at +4.7 ps, at the cost
+of a die 32.4 um taller (free-area utilization 34.3% at the floorplan).
 
 ## Targets and results
 
@@ -59,7 +66,8 @@ routed. Counting the routing stage's own detours traces them to the west strip's
 | Top routed setup and hold WNS, every mode and corner | at least 0 | setup -504.3 ps at SS (282 endpoints), -217.6 ps at TT, -37.0 ps at FF; output setup -337.7 ps at SS; hold -20.7 ps at FF (33 endpoints, relays into u_lane0); route without the ECO repair (top_rec4 on are_top_keepout: -400.6 ps, hold -3.9 ps) | top_rec5 on are_top_reroute, 5f5ebe4 |
 | Top slew and capacitance | Liberty's and the SDC's limits | 1,174 slew and 16 capacitance misses at SS (1,051 and 14 in top_rec4) | top_rec5 |
 | Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
-| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | repair on the extraction -273.5 ps setup at SS without the placement estimate (every rebuffering failed), +20.3 ps with it (on the estimate, not routed); routed without it: setup -1,135.3 ps SS, -793.8 ps FF, hold +29.1 / +8.8 ps, 661 slew misses, 185 markers (not signed off; script edited during the run) | are_top_eco, d7bf593; 8218960 in a scratch run (runs/are_top_eco.rst) |
+| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | stage of 6af7df2 (placement estimate, incremental routes at twice the tracks): repair to +20.3 ps on its estimate with 283 + 8 buffers and 584 hold buffers; routed 2,057 nets to 3 markers; extracted setup -1,428.9 ps SS, -857.6 ps FF, hold +26.1 / +12.4 ps, 432 slew and 4 capacitance misses (not signed off); stage of d7bf593 without the estimate: -1,135.3 ps, 185 markers | are_top_eco2, 6af7df2; are_top_eco, d7bf593 (runs/are_top_eco.rst) |
+| Top floorplan trials to the routing stage's global route (not on main) | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on main's floorplan), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both: overflow 2,301, 647,065 um of wire (786,813), repair stage +4.7 ps with 53 slew misses, routing stage's global route -702.5 ps SS with TNS -2,269 ps (-240.2 and -7,414 on main's), die 478.764 x 218.160 um, 34.3% of the free area | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
 | Top routing detours, west strip to south strip | - | 350 of 851 nets over 50 um longer than their pins' half perimeter (49,996 um in all); channel to west strip 175 of 384 | 5_route.odb of are_top_reroute, ad hoc count (runs/are_top_eco.rst) |
 | Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
 | Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
@@ -75,7 +83,7 @@ routed. Counting the routing stage's own detours traces them to the west strip's
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
 | Own checks on the top's final netlist | pass | on are_top_reroute: flat timing FAIL (setup -504.3 ps SS, hold -30.4 ps FF into u_lane0), targets FAIL (free-area utilization 37.3% of cells), scan flush, reset, memory BIST and the four-state power-off run (3,400 s) PASS; every self-test PASS (fails on its damaged input) | `make flat-timing`, `check-targets`, `check-scan`, `check-xreset`, `check-mbist-netlist` on are_top_reroute, e2ebaeb; `check-poweroff` and the self-tests on the same netlists at 82b2324 to 8218960 (runs/are_top_reroute.rst, runs/netlist_checks.rst) |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (24 passed, 5 open, none failed; IR now passes) | are_lane_record, 37969b5; top_rec5 on are_top_reroute, 5f5ebe4 |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (24 passed, 5 open, none failed; IR now passes), the same with the same figures on the top rebuilt with `make signoff`'s settings at 532f742 | are_lane_record, 37969b5; top_rec5 on are_top_reroute, 5f5ebe4; top_head, 532f742 (runs/are_top_signoff_head.txt) |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
@@ -106,20 +114,27 @@ Open, with their records in `runs/` and `signoff/pending`:
   routes (+10.5 ps at SS against every net's usage, flow of commit 3df5d9d), but detailed routing did not converge on
   those routes (37,957 markers after iteration 0; 482 after iteration 11 on the usage-blind routes of 152bcfb), and
   the global route from scratch that the routing stage now runs detours them again (-240.2 ps there, -504.3 ps
-  extracted). FastRoute's incremental mode stops with GRT-0183 on CUGR's routes below twice its capacity. Next: room
-  at the west strip's south end for the nets to the south strip (below), then the ECO stage's repair routed without
-  detours;
-- the ECO stage on the top (`runs/are_top_eco.rst`): it now runs through, but its incremental global route sends
-  the repair's new nets far round (run are_top_eco: -1,135.3 ps setup at SS, 185 markers at u_lane0's and u_lane1's
-  west edges), and the stage of commit 8218960, whose repair rebuffers, has been run only to its global route,
-  where its guides show the same detours. The routing stage's detours come from the west strip's way to the south
-  strip past the history columns (15 um under them, gaps of 10.8 and 5.7 um), which is a floorplan matter;
+  extracted). FastRoute's incremental mode stops with GRT-0183 on CUGR's routes below twice its capacity. Next: a
+  floorplan that gives the west strip's nets room into the south strip and into the channel (below), then the ECO
+  stage's repair routed without detours;
+- the ECO stage on the top (`runs/are_top_eco.rst`): its repair works on the extraction, but routed, its new nets
+  detour at the channel's west end and setup gets worse (run are_top_eco2: -1,428.9 ps at SS against -504.3 ps
+  without the repair, with hold met, 432 slew misses and 3 markers). `make signoff` leaves the repair out until the
+  floorplan gives those nets room. DRT-1231 at `u_chunk_ctrl.contributions[17]/SE` comes back in every ECO route of
+  this database and costs the stage a restart of its detailed route (7 to 14 minutes);
+- the floorplan: the west strip's ways into the south strip (a 14 um corridor under the history columns) and into
+  the channel above u_lane1 (over the east history column on M6 only) are too narrow for the nets that cross them
+  (runs/are_top_eco.rst, runs/are_top_corner_trial.rst). Raising u_lane1 relieved the first and overloaded the second;
+  the trial that opens both (branch `fp-gapcorner`) reached +4.7 ps at its repair stage and -702.5 ps with a TNS of
+  -2,269 ps at the routing stage's global route, but grows the die from 88,935 to 104,447 um2 of bounding box. It
+  is not on main: its routing, ECO and sign-off have not been run to an end;
 - routing, LVS and DRC: 14 shorts on M6 at u_lane1's west edge, where top nets meet the lane's VSS and VDD_LANE pins
   (run top_rec5, two LVS shorts); the keep-out there in run are_top_keepout left 33 markers at the same edge;
-- `make signoff` has not been run end to end from a clean checkout: the top's detailed route takes about two hours,
-  its ECO stage with the repair about three, the lane's flow about one and the two sign-off runs about 80 minutes
-  more, beyond one working session; with the stages'
-  digests a run can now go on where the last one stopped;
+- `make signoff` has not been run end to end from a clean checkout: the lane's flow takes about one hour, the top's
+  stages to its routed database about four, and the two sign-off runs and the own checks about two and a half more,
+  beyond one working session; with the stages' digests a run can go on where the last one stopped. Its top settings
+  were checked by rebuilding the top's ECO and final stages in build/top (commit 532f742), which reproduced the
+  database of sign-off top_rec5;
 - the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
   are sized from track counts and the congestion asks for more room, not less;
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
@@ -177,5 +192,5 @@ built-in slang reader, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, 
 | `sdc/`, `upf/` | constraints by level and mode, power intent |
 | `flow/` | synthesis settings and the project's Tcl stages for both levels |
 | `signoff/` | sign-off configurations and the locked limits |
-| `runs/` | the table of runs (`runs.csv`), run records and pictures |
+| `runs/` | the table of runs (`runs.csv`), run records and pictures; `runs/probes/`, the ad hoc database counts that records cite |
 | `scripts/` | the CI sequence and the floorplan and scan check |
