@@ -5,8 +5,9 @@ Run ``are_top_corner_trial`` of 2026-12-25: the top's flow of commit 6af7df2 wit
 (``runs/are_top_trial_corner.diff``, on branch ``fp-corner``, commit e6addad), from the synthesized netlist of run
 are_top_reroute through the global route stage and the repair stage (``make .../4_route_repair.odb``, 4 threads),
 then the routing stage's script up to its global route only (ad hoc copy of ``flow/top/route_stage.tcl`` without
-detailed routing, 4 threads). Build folder outside the repository. Nothing was routed in detail and nothing was
-signed off. The change is not on main.
+detailed routing, 4 threads). Build folder outside the repository. That trial was not routed in detail. Two more
+trials followed (below), and the one that combines both changes, gapcorner, was routed and extracted. Nothing here
+was signed off, and none of the changes is on main.
 
 Why
 ---
@@ -142,11 +143,44 @@ in the same build folders. Both were stopped within 11 minutes, before they wrot
 log (``logs/4_cts.log`` of both folders is that partial rerun; the figures above come from make's own output). The
 routing stage of gapcorner was then started by make itself (below).
 
+Routing of the gapcorner trial
+------------------------------
+
+The routing stage of gapcorner was run by make in its build folder (``TOP_ROUTE_ITERATIONS=20``, 8 threads), then the
+ECO stage without its repair (``TOP_ECO_REPAIR=0``: fill and extraction; the branch took commit 532f742's fix of
+that path first). Detailed routing:
+
+=========  ====================  ====================
+iteration  markers, gapcorner    are_top_reroute
+=========  ====================  ====================
+0          12,725                21,629
+1          883                   3,089
+2          422                   2,463
+3          19                    226
+20         2                     14
+=========  ====================  ====================
+
+56 min 46 s for the detailed route (1 h 57 min in are_top_reroute), 540,371 um of wire (678,645 um) and 593,627
+vias, no antenna violation. The 2 markers are one M6 short of ``acc_data[64]`` against u_lane1's VDD_LANE pin and
+obstruction at (71.28, 96.58) um, at u_lane1's west edge like the 14 of are_top_reroute. Extracted at the ECO stage::
+
+    eco before repair: slow setup_wns -589.7, setup_tns -1284.2, hold_wns -22.1, hold_tns -76.6 ps
+    eco before repair: fast setup_wns -4.6, setup_tns -4.6, hold_wns -30.1, hold_tns -311.0 ps
+    eco: found setup, 8, hold, 32, slew, 251, capacitance, 2
+
+against are_top_reroute's -504.3 ps (TNS -24,789.5 ps), 326 setup endpoints, 33 hold endpoints, 1,174 slew and 16
+capacitance misses. Eight endpoints miss setup at SS (ad hoc timing session on the extraction): the worst two,
+``u_ingress.acc_data[201]`` (-589.7 ps) and ``[221]`` (-308.6 ps), through one AND2x2, ``_54150_``, that drives
+97.0 fF of wire (759 ps of slew, 926 ps in the next buffer); six ``u_ingress.stage_data`` endpoints miss by 16 to 132
+ps. Hold misses by up to 30.1 ps at FF on scan links into ``u_egress.fifo_word`` and on the ingress port registers
+(input ports under the flow's constraints). This database was not signed off, and its ECO stage's repair was not
+run.
+
 Decision
 --------
 
-The trial was not routed in detail, and the floorplan on main is unchanged. A floorplan for the next run has to
-relieve the channel's west end together with the corner: for example by keeping the ingress unit's cells out of
-the channel, so that its traffic to the south arm descends the west strip (in the trial's global route no 10 um tile
-there used more than 74% of M3's, 64% of M5's or 38% of M7's tracks) instead of entering the channel. That was not tried here. The die outline that sign-off reads stays
-that of the lane-mouth floorplan.
+Main's floorplan is unchanged in this session: the record of sign-off stays top_rec5 (top_head at 532f742). The
+gapcorner floorplan routed in under an hour to 2 markers, with 8 setup endpoints and 251 slew misses left against
+326 and 1,174, so it is the floorplan to take next, through the ECO stage with its repair and sign-off, once the
+cost in die area (bounding box 104,447 against 88,935 um2; free area 35,816 um2 at 34.3%) is weighed against the
+specification's 52% start. Its build folder (outside the repository) holds the routed database.

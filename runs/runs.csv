@@ -68,3 +68,4 @@ are_top_gap_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial gap;
 are_top_gapcorner_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: u_lane1 raised and the history columns open at the channel; branch fp-gapcorner),-478.2,-5691.2,-45.2 (input ports; flow constraints),2303 (cugr wire overflow),,,,854d0bc
 are_top_gapcorner_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial gapcorner; after the last incremental route),4.7,0.0,-33.2 (input ports; flow constraints),,,,,854d0bc
 are_top_gapcorner_trial,2026-12-25,are_top,5_route global route (floorplan trial gapcorner; routing stage's own global route before detailed routing),-702.5,-2269.4,-28.1,2301 (cugr wire overflow),,,,854d0bc
+are_top_gapcorner_trial_route,2026-12-25,are_top,6_eco extracted without repair (floorplan trial gapcorner routed to iteration 20; TOP_ECO_REPAIR=0; not signed off),-589.7,-1284.2,-30.1,,2 (after iteration 20),,,854d0bc

@@ -42,8 +42,10 @@ byte-identical). The routing detours come from the floorplan: the west strip rea
 floorplan trials, taken to the routing stage's global route and not on main (`runs/are_top_corner_trial.rst`), test
 both ways: raising u_lane1 by 17.28 um relieves the corner but overloads the channel's west end (-1,079.8 ps);
 opening the history columns at the channel's height alone sends the amax port's nets round (-851.3 ps after the
-repair stage); both together cut the overflow from 27,545 to 2,301 and the repair stage ends at +4.7 ps, at the cost
-of a die 32.4 um taller (free-area utilization 34.3% at the floorplan).
+repair stage); both together cut the overflow from 27,545 to 2,301, and that trial (gapcorner) routed in 57 minutes to 2 markers
+with 8 setup endpoints missing (-589.7 ps at SS, TNS -1,284 ps against -24,790 ps), 32 hold endpoints (-30.1 ps at
+FF) and 251 slew misses, before any ECO repair, at the cost of a die 32.4 um taller (free-area utilization 34.3% at
+the floorplan).
 
 ## Targets and results
 
@@ -67,7 +69,7 @@ of a die 32.4 um taller (free-area utilization 34.3% at the floorplan).
 | Top slew and capacitance | Liberty's and the SDC's limits | 1,174 slew and 16 capacitance misses at SS (1,051 and 14 in top_rec4) | top_rec5 |
 | Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
 | Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | stage of 6af7df2 (placement estimate, incremental routes at twice the tracks): repair to +20.3 ps on its estimate with 283 + 8 buffers and 584 hold buffers; routed 2,057 nets to 3 markers; extracted setup -1,428.9 ps SS, -857.6 ps FF, hold +26.1 / +12.4 ps, 432 slew and 4 capacitance misses (not signed off); stage of d7bf593 without the estimate: -1,135.3 ps, 185 markers | are_top_eco2, 6af7df2; are_top_eco, d7bf593 (runs/are_top_eco.rst) |
-| Top floorplan trials to the routing stage's global route (not on main) | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on main's floorplan), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both: overflow 2,301, 647,065 um of wire (786,813), repair stage +4.7 ps with 53 slew misses, routing stage's global route -702.5 ps SS with TNS -2,269 ps (-240.2 and -7,414 on main's), die 478.764 x 218.160 um, 34.3% of the free area | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
+| Top floorplan trials to the routing stage's global route (not on main) | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on main's floorplan), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both: overflow 2,301, repair stage +4.7 ps with 53 slew misses, routing stage's global route -702.5 ps SS with TNS -2,269 ps (-240.2 and -7,414 on main's); routed to 2 markers (14), 540,371 um of wire (678,645); extracted before any repair: setup -589.7 ps SS on 8 endpoints (TNS -1,284 ps; main's -504.3 ps on 326, TNS -24,790), -4.6 ps FF, hold -30.1 ps FF (32), 251 slew and 2 capacitance misses; die 478.764 x 218.160 um, 34.3% of the free area; not signed off | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
 | Top routing detours, west strip to south strip | - | 350 of 851 nets over 50 um longer than their pins' half perimeter (49,996 um in all); channel to west strip 175 of 384 | 5_route.odb of are_top_reroute, ad hoc count (runs/are_top_eco.rst) |
 | Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
 | Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
@@ -125,9 +127,9 @@ Open, with their records in `runs/` and `signoff/pending`:
 - the floorplan: the west strip's ways into the south strip (a 14 um corridor under the history columns) and into
   the channel above u_lane1 (over the east history column on M6 only) are too narrow for the nets that cross them
   (runs/are_top_eco.rst, runs/are_top_corner_trial.rst). Raising u_lane1 relieved the first and overloaded the second;
-  the trial that opens both (branch `fp-gapcorner`) reached +4.7 ps at its repair stage and -702.5 ps with a TNS of
-  -2,269 ps at the routing stage's global route, but grows the die from 88,935 to 104,447 um2 of bounding box. It
-  is not on main: its routing, ECO and sign-off have not been run to an end;
+  the trial that opens both (branch `fp-gapcorner`) routed to 2 markers with 8 setup endpoints left (-589.7 ps at
+  SS, TNS -1,284 ps) and 251 slew misses before any ECO repair, but grows the die from 88,935 to 104,447 um2 of
+  bounding box. It is not on main: its ECO repair and sign-off have not been run;
 - routing, LVS and DRC: 14 shorts on M6 at u_lane1's west edge, where top nets meet the lane's VSS and VDD_LANE pins
   (run top_rec5, two LVS shorts); the keep-out there in run are_top_keepout left 33 markers at the same edge;
 - `make signoff` has not been run end to end from a clean checkout: the lane's flow takes about one hour, the top's
