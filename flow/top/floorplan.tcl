@@ -121,19 +121,51 @@ puts [format "top: %d lane ports, %.1f nets/um on %s; west strip %.3f, south str
 set core_x $edge_margin
 set core_y $edge_margin
 set lane_x(1) [snap_up [expr {$core_x + $west_strip}] $lane_x_step]
-set lane_y(1) [expr {$core_y + $south_strip}]
+# u_lane1 stands higher than the south arm's lanes
+# Under u_lane1 the south strip also carries the top's own nets between the west strip and the south strip, which
+# sizing from the lanes' ports leaves out. On the route of are_top_reroute, where all three lanes stood at the same
+# height, a cut across the strip at x = 75 um (its west end, under u_lane1) crossed 854 routed wires on M4 and M6,
+# with M4 at 86% of its tracks, while 353 of the 849 nets between the two strips took detours of 50 to 500 um round
+# by the channel, over the lanes on M7 and along the north edge. East of u_lane1 the strip was half used at most.
+# So the strip under u_lane1 is sized for those 1,207 crossings at the strip's track use, and u_lane1 with u_lane0
+# above it stands that much higher; the corridor under the history columns, which stay flush with the core's top,
+# grows by the same height. The south arm's lanes keep the strip sized from their ports.
+set corner_crossings 1207
+set corner_strip [snap_up [expr {$corner_crossings / $nets_per_um}] $lane_y_step]
+if {$corner_strip < $south_strip} {
+  set corner_strip $south_strip
+}
+puts [format "top: strip under u_lane1 %.2f um for %d crossings" $corner_strip $corner_crossings]
+set lane_y(1) [expr {$core_y + $corner_strip}]
 set lane_x(0) $lane_x(1)
 set lane_y(0) [expr {$lane_y(1) + $lane_height + $lane_channel}]
 set lane_x(2) [snap_up [expr {$lane_x(1) + $lane_width + $arm_channel}] $lane_x_step]
-set lane_y(2) $lane_y(1)
+set lane_y(2) [expr {$core_y + $south_strip}]
 set lane_x(3) [snap_up [expr {$lane_x(2) + $lane_width + $arm_channel}] $lane_x_step]
-set lane_y(3) $lane_y(1)
+set lane_y(3) $lane_y(2)
 
 # Derive the L outline
 # The core follows the lanes' outer edges; the die adds the edge margin all round. The notch is the northeast corner
 # beyond u_lane0 and above u_lane2 and u_lane3.
 set core_east [expr {$lane_x(3) + $lane_width}]
 set core_north [expr {$lane_y(0) + $lane_height}]
+
+# The history columns open at the channel's height
+# Each column's two macros stand apart by the channel above u_lane1, at its height, so that M2 and M4 run from the
+# port band and the macro channel straight into the lane channel, besides M6 over the macros. With the columns
+# flush with the core's top and 0.576 um apart, the channel's west end was the bottleneck of the west strip's way
+# east: after the ECO stage of run are_top_eco2, nets of 26 to 41 um between the macro channel and the lane channel
+# at its height routed 490 to 520 um, and in the floorplan trial are_top_corner_trial the hottest gcells of the global
+# route stood there (M4 at 103% of its tracks). The core's top rises until the upper macros fit above the channel.
+set history_gap_bottom [expr {$lane_y(1) + $lane_height}]
+set history_gap_top $lane_y(0)
+set column_bottom [expr {floor(($history_gap_bottom - $history_height) / $track_grid) * $track_grid}]
+set column_upper [expr {ceil($history_gap_top / $track_grid - 1e-9) * $track_grid}]
+set history_north [expr {$column_upper + $history_height + $row_halo}]
+if {$history_north > $core_north} {
+  set core_north [expr {$core_y + [snap_up [expr {$history_north - $core_y}] $lane_y_step]}]
+}
+puts [format "top: history columns open from %.3f to %.3f um; core top %.3f um" $history_gap_bottom $history_gap_top $core_north]
 # The upper arm reaches east over the channel between u_lane1 and u_lane2, so that the channel above u_lane1 opens
 # at its east end into that channel along its full width: ending at u_lane0's edge, the two met at a corner of about
 # 1 um, where the first routing pass left 548 markers (are_top_route_first).
@@ -211,14 +243,12 @@ set column_orientation(1) R0
 # The two macros of a column stand apart by a gap. Abutted (are_top_route_mouth), the router left an M4 spacing
 # marker between the facing pins across the seam in each column, through the last nine iterations. The gap is a
 # whole number of M4 tracks, so the upper macro's pins stay on theirs.
-set history_gap 0.576
-set column_bottom [expr {floor(($core_north - $row_halo - 2 * $history_height - $history_gap) / $track_grid) * $track_grid}]
 if {$column_bottom - $core_y < 10.0} {
   error "top: the corridor under the history columns is under 10 um"
 }
 foreach inst $history_macros position {0 1 2 3} {
   set column [expr {$position / 2}]
-  set macro_y [expr {$column_bottom + ($position % 2) * ($history_height + $history_gap)}]
+  set macro_y [expr {$position % 2 ? $column_upper : $column_bottom}]
   place_macro -macro_name [$inst getName] -location [list $column_x($column) $macro_y] \
     -orientation $column_orientation($column) -exact
   $inst setPlacementStatus FIRM
