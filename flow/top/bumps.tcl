@@ -1,6 +1,7 @@
 # Bump pads on the mesh
 
-# Bumps stand on a 50 um grid, power and ground alternating. A power bump over a lane, or in the south strip with its pad reaching a lane of the south arm away from the arm's centre, is VDD_LANE; the others are VDD.
+# Bumps stand on a 50 um grid, power and ground alternating. A power bump over a lane, or in the south strip under a
+# lane of the south arm away from the arm's centre, is VDD_LANE; the others are VDD.
 # Each bump is a pin of its net on the M9 straps of that net under its 16 um pad, so the supply enters where the
 # package feeds it.
 set bump_pitch 50.0
@@ -10,8 +11,16 @@ set pad_size 16.0
 # grid alone, with the lanes at 61.72 mW (ad hoc runs on the floorplan of are_top_route_repair), the array as it
 # stood read VDD 0.92%, VDD_LANE 2.26% and VSS 2.05%; moved 25 um east, 1.30%, 1.84% and 1.97%, the best of nine
 # offsets from -10 to +25 um north and 0 to 40 um east. A pad stands only where all of it lies on the die.
+# The array's offset 15 um south
+# With u_lane0 and u_lane1 raised and the history columns opened at the channel, the west arm is 218.16 um tall and
+# its last row of pads, at 175 um, left the scale macro's corner 90 um from the nearest VDD bump: sign-off's IR check
+# read VDD 2.42% at (10.3, 215.7) um and VDD_LANE 2.02% on u_lane1 (run gc_nr_ir, on the database of the floorplan
+# trial gapcorner before its ECO repair). Moved 15 um south, the array gets a fifth row at 210 um in the west arm,
+# and the south strip's row, at 10 um, no longer reaches the south arm's lanes, so the rule above takes the bumps
+# under them. On that database with its bumps laid anew so (ad hoc runs ir_oy-15s and ir_oy-17s), sign-off's IR
+# check read VDD 1.76%, VDD_LANE 1.93% and VSS 1.67% (17 um south: 1.77%, 1.98% and 1.76%).
 set bump_offset_x 25.0
-set bump_offset_y 0.0
+set bump_offset_y -15.0
 set block [ord::get_db_block]
 set bump_layer [[ord::get_db_tech] findLayer M9]
 
@@ -114,9 +123,10 @@ for {set column 0} {$column < $columns} {incr column} {
       if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
         set over_lane 1
       }
-      # A power bump in the south strip whose pad reaches a lane of the south arm feeds that lane
-      if {$x0 > $west_arm_east && $x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1 &&
-          ($y > $y0 || abs($x - $arm_centre) > $pitch / 2)} {
+      # A power bump in the south strip under a lane of the south arm feeds that lane, but for the one nearest the
+      # arm's centre
+      if {$x0 > $west_arm_east && $x + $half > $x0 && $x - $half < $x1 && $y < $y0 &&
+          abs($x - $arm_centre) > $pitch / 2} {
         set over_lane 1
       }
     }
