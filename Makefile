@@ -52,15 +52,17 @@ test:
 SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top flat-timing flat-timing-selftest check-targets \
   check-targets-selftest check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
   check-xreset check-xreset-selftest
-# The top is built with the settings of its recorded sign-off (top_rec5 on run are_top_reroute): 20 iterations of
-# detailed routing, and the ECO stage without its repair. On that route the repair made setup worse, since the
-# incremental route detours its new nets at the channel's west end: -1,135.3 ps at SS in run are_top_eco and
-# -1,428.9 ps in run are_top_eco2, against -504.3 ps without it (runs/are_top_eco.rst).
-SIGNOFF_TOP_SETTINGS ?= TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=0
+# The top is built with 20 iterations of detailed routing and the ECO stage with its repair, the settings of run
+# are_top_gc_eco. On the floorplan before commit b7a94ac the repair made setup worse (runs/are_top_eco.rst), and the
+# recorded sign-offs of that floorplan left it out.
+# The IR check's feed points are written from the bumps of the database just built (flow/top/sources.tcl), so a
+# change of the bumps reaches the check; git shows whether the committed copy was that build's.
+SIGNOFF_TOP_SETTINGS ?= TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
 	$(MAKE) top-final TOP_LANE_VIEWS=$(LANE_VIEWS) $(SIGNOFF_TOP_SETTINGS)
+	$(MAKE) top-sources TOP_LANE_VIEWS=$(LANE_VIEWS)
 	status=0; \
 	$(SIGNOFF) run signoff/are_lane.toml -j $(JOBS) --out build/signoff/are_lane || status=1; \
 	$(SIGNOFF) run signoff/are_top.toml -j $(JOBS) --out build/signoff/are_top || status=1; \
