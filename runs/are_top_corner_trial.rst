@@ -184,3 +184,9 @@ gapcorner floorplan routed in under an hour to 2 markers, with 8 setup endpoints
 326 and 1,174, so it is the floorplan to take next, through the ECO stage with its repair and sign-off, once the
 cost in die area (bounding box 104,447 against 88,935 um2; free area 35,816 um2 at 34.3%) is weighed against the
 specification's 52% start. Its build folder (outside the repository) holds the routed database.
+
+Later
+-----
+
+Commit b7a94ac took the gapcorner floorplan to main unchanged; its build went on through the ECO stage with the
+repair and a full sign-off (run are_top_gc_eco, ``runs/are_top_gc_eco.rst``).

@@ -69,3 +69,10 @@ are_top_gapcorner_trial_groute,2026-12-25,are_top,4_groute (floorplan trial: u_l
 are_top_gapcorner_trial_repair,2026-12-25,are_top,4_route_repair (floorplan trial gapcorner; after the last incremental route),4.7,0.0,-33.2 (input ports; flow constraints),,,,,854d0bc
 are_top_gapcorner_trial,2026-12-25,are_top,5_route global route (floorplan trial gapcorner; routing stage's own global route before detailed routing),-702.5,-2269.4,-28.1,2301 (cugr wire overflow),,,,854d0bc
 are_top_gapcorner_trial_route,2026-12-25,are_top,6_eco extracted without repair (floorplan trial gapcorner routed to iteration 20; TOP_ECO_REPAIR=0; not signed off),-589.7,-1284.2,-30.1,,2 (after iteration 20),,,854d0bc
+are_top_gc_eco,2026-12-25,are_top,6_eco extracted after repair and incremental routing of 1349 nets (raised floorplan of b7a94ac; the build of trial are_top_gapcorner_trial continued; TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1),-170.9,-170.9,-3.0 (FF; flow constraints),,2 (after iteration 20),,,b7a94ac
+top_gc,2026-12-25,are_top,sign-off of are_top_gc_eco (SIGNOFF FAIL 22 passed: a DRC pending row without a marker and clocks without a row; open: routing ir lvs slack electrical),-170.9,-170.9,2.7,,0 DRC markers; 2 routing markers,7877.3,53361,7a3a257
+top_gc2,2026-12-25,are_top,sign-off of are_top_gc_eco with the pending rows matched (SIGNOFF OPEN 23 passed; open: routing ir lvs slack clocks electrical; recorded),-170.9,-170.9,2.7,,0 DRC markers; 2 routing markers,7877.3,53361,7a3a257
+gc_nr_ir,2026-12-25,are_top,sign-off --only ir on the trial's database without ECO repair (VDD 2.42% VDD_LANE 2.02%; FAIL),,,,,,,,b7a94ac
+ir_oy-15s,2026-12-25,are_top,sign-off --only ir on gc_nr's database with the bumps laid anew 15 um south (VDD 1.76% VDD_LANE 1.93% VSS 1.67%; PASS; ad hoc; the array of 3c0662a),,,,,,,,3c0662a
+ir_oy-17s,2026-12-25,are_top,sign-off --only ir on gc_nr's database with the bumps laid anew 17 um south (VDD 1.77% VDD_LANE 1.98% VSS 1.76%; PASS; ad hoc),,,,,,,,b7a94ac
+are_lane_clean,2026-12-25,are_lane,make lane-views in a clean clone (views; final.v; final.def; final.odb byte-identical to the final lane; GDS equal by strmcmp),,,,,,,,b7a94ac

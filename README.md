@@ -7,45 +7,39 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level (run are_top_reroute, build/top, after the ECO stage without repair): the L-shaped die with the west strip of history macros, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_gc_eco, after the ECO stage with its repair): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
-run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`). The top is routed on the lane-mouth
-floorplan with a clock tree of regional roots, a repair at global route and the bump array 25 um east, now on the
-flow of commit e2ebaeb (run are_top_reroute, `runs/are_top_reroute.rst`), and its full, recorded sign-off run on the
-route without the ECO repair (run top_rec5) ends **SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical)**; every open check has its row in
-`signoff/pending`. Setup misses by 504.3 ps at SS inside the egress and by 337.7 ps on the amax port's outputs, hold
-by 20.7 ps at FF on the relays into u_lane0, and 14 routing shorts stand at u_lane1's west edge; the IR drop is now
-within 2% on all three rails. The run before it, top_rec4 on run are_top_keepout, read -400.6 ps setup, -3.9 ps hold
-and VSS 2.12%.
+run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`); `make lane-views` in a clean clone
+rebuilt its views, netlist, DEF and database byte for byte (`runs/are_top_gc_eco.rst`).
 
-The flow has since changed twice. Commit 152bcfb put the M7 straps over u_lane2 and u_lane3 at half the pitch,
-dropped the keep-out along u_lane1's west edge, gave the repair 18 ps of hold uncertainty at the lanes' clock pins,
-and made the repair at global route route its nets incrementally (`runs/are_top_guides.rst`). Commit 3df5d9d moved the
-global route into a stage of its own, so that the repair's incremental route sees every other net's route
-(`runs/are_top_usage.rst`): the repair then reads +10.5 ps setup at SS on its own routes. Detailed routing did not
-converge on those routes (37,957 markers after iteration 0), so commit e2ebaeb routes the repaired netlist globally
-again before detailed routing. That build (run are_top_reroute, `runs/are_top_reroute.rst`) routed to 14 shorts at
-u_lane1's west edge. Its extracted setup is -504.3 ps at SS, since the new global route detours what the repair had
-fixed. Its full sign-off (run top_rec5, `runs/are_top_signoff_rec5.txt`) ends SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical).
+The top now stands on the raised floorplan of commit b7a94ac: u_lane1 and u_lane0 stand 17.28 um higher than the
+south arm's lanes, and each history column's two macros stand apart at the height of the channel above u_lane1, so
+the west strip's nets reach the south strip under u_lane1 and the channel above it on M2 and M4
+(`runs/are_top_corner_trial.rst`). Built to GDS with the ECO stage's repair (run are_top_gc_eco,
+`runs/are_top_gc_eco.rst`), its full recorded sign-off (run top_gc2, `runs/are_top_signoff_gc.txt`) ends
+**SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical)**; every open check has its row in `signoff/pending`:
+- setup -170.9 ps at SS on 1 of 21,033 endpoints, through one repair net routed 677 um between pins 140 um apart,
+  and 84 slew misses; hold is met;
+- one short, VDD_LANE to `acc_data[64]`, where that net drops from M7 onto the end of u_lane1's VDD strap at the
+  lane's west edge (routing and LVS); DRC is clean;
+- 64 of 810 port registers are clocked more than 58.8 ps from their mean (worst 83.4 ps), since the router took one
+  clock net of the west strip's tree round (170.1 um over a half perimeter of 59.6 um); at the clock tree stage they
+  lay within 28.2 ps;
+- IR drop VDD 2.42% and VDD_LANE 2.02% against 2%: the taller west arm left its northwest corner 90 um from a VDD
+  bump. Commit 3c0662a moves the bump array 15 um south, which gives the west arm a fifth row; on this floorplan's
+  database with its bumps laid anew, sign-off's IR check read VDD 1.76%, VDD_LANE 1.93% and VSS 1.67% (ad hoc run
+  ir_oy-15s). That array changes the power grid stage, and the top has not been built through with it.
 
-The top has an ECO stage of its own (`flow/top/eco_stage.tcl`; `runs/are_top_eco.rst`). Its repair on the extracted
-route rebuffers with the placement estimate set (commit 8218960), and its incremental routes count twice each
-layer's tracks (commit 6af7df2). Run through routing on the route of are_top_reroute (run are_top_eco2), it met hold
-at both corners, cut the slew misses from 1,174 to 432 and the routing markers from 14 to 3, but setup fell to
--1,428.9 ps at SS: the repair's new nets between the west strip and the channel above u_lane1 routed up to 560 um
-between pins 26 to 92 um apart. The first run of the stage (are_top_eco) had read -1,135.3 ps. Neither database was
-signed off. `make signoff` therefore builds the top with the recorded sign-off's settings (`TOP_ROUTE_ITERATIONS=20
-TOP_ECO_REPAIR=0`), and build/top rebuilt so at commit 532f742 gives top_rec5's database again (final DEF and netlist
-byte-identical). The routing detours come from the floorplan: the west strip reaches the south strip through a
-14 um corridor under the history columns, and the channel above u_lane1 only over the east column on M6. Three
-floorplan trials, taken to the routing stage's global route and not on main (`runs/are_top_corner_trial.rst`), test
-both ways: raising u_lane1 by 17.28 um relieves the corner but overloads the channel's west end (-1,079.8 ps);
-opening the history columns at the channel's height alone sends the amax port's nets round (-851.3 ps after the
-repair stage); both together cut the overflow from 27,545 to 2,301, and that trial (gapcorner) routed in 57 minutes to 2 markers
-with 8 setup endpoints missing (-589.7 ps at SS, TNS -1,284 ps against -24,790 ps), 32 hold endpoints (-30.1 ps at
-FF) and 251 slew misses, before any ECO repair, at the cost of a die 32.4 um taller (free-area utilization 34.3% at
-the floorplan).
+On the floorplan before (sign-off top_head at commit 532f742, `runs/are_top_signoff_head.txt`) the top read setup
+-504.3 ps on 282 endpoints, 1,174 slew misses and 14 routing shorts, and the ECO stage's repair made setup worse
+(run are_top_eco2), since the west strip's nets had no room into the south strip and the channel
+(`runs/are_top_eco.rst`). The raised floorplan costs 15,512 um2 of bounding box (104,447 against 88,935 um2).
+
+`make signoff` builds the top with 20 iterations of detailed routing and the ECO stage's repair, and writes the IR
+check's feed points from the bumps of the database it built. Started in a clean clone at commit 7a3a257, it rebuilt
+the lane, then the top with the new bump array; through the repair stage that top equals run are_top_gc_eco's but
+for the bump terminals. The run had not finished when this file was written.
 
 ## Targets and results
 
@@ -64,19 +58,19 @@ the floorplan).
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | 14 shorts after iteration 20, all on M6 at u_lane1's west edge, on the repaired netlist routed globally again (33 with the keep-outs of are_top_keepout; 37,957 after iteration 0 on the repair's own incremental routes, stopped; 482 after iteration 11 on those of 152bcfb, stopped) | are_top_reroute, e2ebaeb (runs/are_top_reroute.rst); are_top_keepout; are_top_usage; are_top_guides |
-| Top routed setup and hold WNS, every mode and corner | at least 0 | setup -504.3 ps at SS (282 endpoints), -217.6 ps at TT, -37.0 ps at FF; output setup -337.7 ps at SS; hold -20.7 ps at FF (33 endpoints, relays into u_lane0); route without the ECO repair (top_rec4 on are_top_keepout: -400.6 ps, hold -3.9 ps) | top_rec5 on are_top_reroute, 5f5ebe4 |
-| Top slew and capacitance | Liberty's and the SDC's limits | 1,174 slew and 16 capacitance misses at SS (1,051 and 14 in top_rec4) | top_rec5 |
-| Top port registers' clock arrival | within 58.8 ps of their mean | met (sign-off `clocks` passes; 295.9 ps on the single register tree) | top_rec4; top_rec3; top_gap_partial |
-| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | stage of 6af7df2 (placement estimate, incremental routes at twice the tracks): repair to +20.3 ps on its estimate with 283 + 8 buffers and 584 hold buffers; routed 2,057 nets to 3 markers; extracted setup -1,428.9 ps SS, -857.6 ps FF, hold +26.1 / +12.4 ps, 432 slew and 4 capacitance misses (not signed off); stage of d7bf593 without the estimate: -1,135.3 ps, 185 markers | are_top_eco2, 6af7df2; are_top_eco, d7bf593 (runs/are_top_eco.rst) |
-| Top floorplan trials to the routing stage's global route (not on main) | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on main's floorplan), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both: overflow 2,301, repair stage +4.7 ps with 53 slew misses, routing stage's global route -702.5 ps SS with TNS -2,269 ps (-240.2 and -7,414 on main's); routed to 2 markers (14), 540,371 um of wire (678,645); extracted before any repair: setup -589.7 ps SS on 8 endpoints (TNS -1,284 ps; main's -504.3 ps on 326, TNS -24,790), -4.6 ps FF, hold -30.1 ps FF (32), 251 slew and 2 capacitance misses; die 478.764 x 218.160 um, 34.3% of the free area; not signed off | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
+| Top detailed route, markers | none | raised floorplan: 2 short markers after the ECO stage's route (1 short, VDD_LANE to acc_data[64] at u_lane1's west edge; the routing stage left the same one); floorplan before: 14 shorts after iteration 20 at u_lane1's west edge (33 with the keep-outs of are_top_keepout) | are_top_gc_eco, b7a94ac (runs/are_top_gc_eco.rst); are_top_reroute, e2ebaeb (runs/are_top_reroute.rst) |
+| Top routed setup and hold WNS, every mode and corner | at least 0 | raised floorplan with the ECO repair: setup -170.9 ps at SS on 1 endpoint (func and mbist), +84.3 ps at TT, +231.1 ps at FF; hold +28.2 ps at SS, +2.7 ps at FF; floorplan before, without the ECO repair: setup -504.3 ps at SS (282 endpoints), output setup -337.7 ps, hold -20.7 ps at FF | top_gc on are_top_gc_eco, b7a94ac; top_rec5 on are_top_reroute, 5f5ebe4 |
+| Top slew and capacitance | Liberty's and the SDC's limits | raised floorplan: 84 slew misses at SS (75 TT, 74 FF), worst 1.371 ns on the detoured repair net, capacitance met; floorplan before: 1,174 slew and 16 capacitance misses | top_gc; top_rec5 |
+| Top port registers' clock arrival | within 58.8 ps of their mean | raised floorplan: 64 of 810 over, worst 83.4 ps at SS (within 28.2 ps at the clock tree stage's estimate by an ad hoc probe; one clock net routed 170.1 um over a 59.6 um half perimeter); met on the floorplan before | top_gc, are_top_gc_eco (runs/are_top_gc_eco.rst); top_rec4, top_head |
+| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | raised floorplan: from -589.7 ps setup at SS on 8 endpoints, 32 hold endpoints at FF and 251 slew misses to -170.9 ps on 1, hold met at sign-off and 84 slew misses; 99 buffers for slew, 5 resized for setup, 571 hold buffers; 1,349 nets routed to 2 markers in 58 min; floorplan before (stage of 6af7df2): setup -1,428.9 ps at SS after the repair (-504.3 ps without it), 3 markers | are_top_gc_eco, b7a94ac (runs/are_top_gc_eco.rst); are_top_eco2, 6af7df2 (runs/are_top_eco.rst) |
+| Top floorplan trials to the routing stage's global route | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on the floorplan before), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both (gapcorner, on main since commit b7a94ac): overflow 2,301, routed to 2 markers, 540,371 um of wire (678,645), extracted before any repair -589.7 ps SS on 8 endpoints | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
 | Top routing detours, west strip to south strip | - | 350 of 851 nets over 50 um longer than their pins' half perimeter (49,996 um in all); channel to west strip 175 of 384 | 5_route.odb of are_top_reroute, ad hoc count (runs/are_top_eco.rst) |
 | Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
 | Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
-| Top static IR drop at 1x (top share) | 2.0% | VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% with the M7 straps at half the pitch over u_lane2 and u_lane3 | top_rec5 on are_top_reroute, 5f5ebe4 (VSS 2.12% in top_rec4) |
+| Top static IR drop at 1x (top share) | 2.0% | raised floorplan, bumps as built: VDD 2.42%, VDD_LANE 2.02%, VSS within 2%; with the array of commit 3c0662a laid anew on that database (ad hoc, not built through): VDD 1.76%, VDD_LANE 1.93%, VSS 1.67%; floorplan before: VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% | top_gc on are_top_gc_eco; ir_oy-15s (runs/are_top_gc_eco.rst); top_rec5 |
 | Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
-| Top free-area utilization | 52% start | 44.0% at the floorplan, 47.8% placed (cells and macros) | are_top_place_corridor |
+| Top free-area utilization | 52% start | raised floorplan: 34.3% at the floorplan (cells and macros), standard cells 25.9% placed and 28.3% final; lane-mouth floorplan 42.3%; corridor floorplan 44.0% at the floorplan, 47.8% placed | are_top_gc_eco (`floorplan-check-top`, `check-targets`); dc5952f; are_top_place_corridor |
 | SLVT share of placed cells | at most 35% | lane 23.7%, top 5.8% | lane final, are_top_place_rows |
 | Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
 | Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
@@ -84,20 +78,20 @@ the floorplan).
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | on are_top_reroute: flat timing FAIL (setup -504.3 ps SS, hold -30.4 ps FF into u_lane0), targets FAIL (free-area utilization 37.3% of cells), scan flush, reset, memory BIST and the four-state power-off run (3,400 s) PASS; every self-test PASS (fails on its damaged input) | `make flat-timing`, `check-targets`, `check-scan`, `check-xreset`, `check-mbist-netlist` on are_top_reroute, e2ebaeb; `check-poweroff` and the self-tests on the same netlists at 82b2324 to 8218960 (runs/are_top_reroute.rst, runs/netlist_checks.rst) |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top SIGNOFF OPEN (24 passed, 5 open, none failed; IR now passes), the same with the same figures on the top rebuilt with `make signoff`'s settings at 532f742 | are_lane_record, 37969b5; top_rec5 on are_top_reroute, 5f5ebe4; top_head, 532f742 (runs/are_top_signoff_head.txt) |
+| Own checks on the top's final netlist | pass | raised floorplan (are_top_gc_eco): scan flush, reset and memory BIST PASS; flat timing FAIL (setup -170.9 ps at SS, the same endpoint; hold met, +1.9 ps at FF); targets FAIL (free-area utilization 28.3%); four-state power-off run PASS (RTL with the lane netlists 1,443 s, final netlists 2,068 s); on are_top_reroute: flat timing FAIL (-504.3 ps), targets FAIL (37.3%), scan, reset, BIST and power-off PASS; every self-test PASS (fails on its damaged input) | `make` targets on are_top_gc_eco at 7a3a257 (runs/are_top_gc_eco.rst); are_top_reroute, e2ebaeb (runs/are_top_reroute.rst, runs/netlist_checks.rst) |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top on the raised floorplan SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical; none failed); floorplan before: SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical) | are_lane_record, 37969b5; top_gc2 on are_top_gc_eco, 7a3a257 (runs/are_top_signoff_gc.txt); top_head, 532f742 |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
 stage (run are_lane_record); the lane's flat timing (`make flat-timing-lane`) gave the same worst slacks on the build before
 the incremental ECO stage and was not run again.
 
-Top outline of the signed-off database (corridor floorplan): the L with vertices (0, 0), (474.444, 0),
-(474.444, 103.680), (200.556, 103.680), (200.556, 185.760), (0, 185.760) um; bounding box 474.444 x 185.760 um, which
-sign-off reports as `die_area_um2` = 88,133; 65,652 um2 of L, of which the four lanes (132.516 x 71.280 um each) take
-37,783 and the top's free area is 27,869 um2. The lane-mouth floorplan (commit dc5952f) widens the west strip by
-4.32 um and moves the notch to (209.304, 103.680): bounding box 478.764 x 185.760 um (`die_area_um2` = 88,935 in run top7_partial), 66,818 um2 of L,
-free area 29,035 um2, 42.3% at the floorplan.
+Top outline on the raised floorplan (run are_top_gc_eco, sign-off top_gc): the L with vertices (0, 0),
+(478.764, 0), (478.764, 103.680), (209.304, 103.680), (209.304, 218.160), (0, 218.160) um; bounding box
+478.764 x 218.160 um, which sign-off reports as `die_area_um2` = 104,447 (core 102,946 um2); 73,599 um2 of L, of
+which the top's free area is 35,816 um2, 34.3% used by cells and macros at the floorplan. The lane-mouth floorplan
+before it had the notch at (209.304, 103.680) and the die 185.760 um tall: `die_area_um2` = 88,935, free area
+29,035 um2, 42.3% at the floorplan. The corridor floorplan before that: 474.444 x 185.760 um, 88,133.
 
 ## What is closed and what is open
 
@@ -106,39 +100,29 @@ frozen), the self-checking bench (`tb/`) with the twelve runs of the design revi
 (`tests/unit/`), the constraints of both levels in the three modes (`sdc/`), the UPF (`upf/`), the lane's flow from
 synthesis to GDS and hand-off views, the top's flow to GDS, a full recorded sign-off run of each level, and the
 project's own checks (`scripts/`: floorplan and targets, flat timing, netlist simulations), each with a self-test on
-a bad input. `make signoff` is written but was not run end to end.
+a bad input. `make signoff` has rebuilt the lane from a clean clone; its top and sign-off part was still running
+(above).
 
-Open, with their records in `runs/` and `signoff/pending`:
-- the top's setup and electrical limits (run top_rec5): setup -504.3 ps at SS, output setup -337.7 ps on
-  amax_tx_data, hold -20.7 ps at FF on the relays into u_lane0, 1,174 slew and 16 capacitance misses. The worst paths
-  run between registers of one unit that placement put apart (the egress's FIFO read select and its head registers,
-  the amax port 155 um from its registers; runs/are_top_keepout.rst). The repair at global route fixes them on its own
-  routes (+10.5 ps at SS against every net's usage, flow of commit 3df5d9d), but detailed routing did not converge on
-  those routes (37,957 markers after iteration 0; 482 after iteration 11 on the usage-blind routes of 152bcfb), and
-  the global route from scratch that the routing stage now runs detours them again (-240.2 ps there, -504.3 ps
-  extracted). FastRoute's incremental mode stops with GRT-0183 on CUGR's routes below twice its capacity. Next: a
-  floorplan that gives the west strip's nets room into the south strip and into the channel (below), then the ECO
-  stage's repair routed without detours;
-- the ECO stage on the top (`runs/are_top_eco.rst`): its repair works on the extraction, but routed, its new nets
-  detour at the channel's west end and setup gets worse (run are_top_eco2: -1,428.9 ps at SS against -504.3 ps
-  without the repair, with hold met, 432 slew misses and 3 markers). `make signoff` leaves the repair out until the
-  floorplan gives those nets room. DRT-1231 at `u_chunk_ctrl.contributions[17]/SE` comes back in every ECO route of
-  this database and costs the stage a restart of its detailed route (7 to 14 minutes);
-- the floorplan: the west strip's ways into the south strip (a 14 um corridor under the history columns) and into
-  the channel above u_lane1 (over the east history column on M6 only) are too narrow for the nets that cross them
-  (runs/are_top_eco.rst, runs/are_top_corner_trial.rst). Raising u_lane1 relieved the first and overloaded the second;
-  the trial that opens both (branch `fp-gapcorner`) routed to 2 markers with 8 setup endpoints left (-589.7 ps at
-  SS, TNS -1,284 ps) and 251 slew misses before any ECO repair, but grows the die from 88,935 to 104,447 um2 of
-  bounding box. It is not on main: its ECO repair and sign-off have not been run;
-- routing, LVS and DRC: 14 shorts on M6 at u_lane1's west edge, where top nets meet the lane's VSS and VDD_LANE pins
-  (run top_rec5, two LVS shorts); the keep-out there in run are_top_keepout left 33 markers at the same edge;
-- `make signoff` has not been run end to end from a clean checkout: the lane's flow takes about one hour, the top's
-  stages to its routed database about four, and the two sign-off runs and the own checks about two and a half more,
-  beyond one working session; with the stages' digests a run can go on where the last one stopped. Its top settings
-  were checked by rebuilding the top's ECO and final stages in build/top (commit 532f742), which reproduced the
-  database of sign-off top_rec5;
-- the top's free-area utilization, 42.3% at the lane-mouth floorplan against the specification's 52%: the strips
-  are sized from track counts and the congestion asks for more room, not less;
+Open, with their records in `runs/` and `signoff/pending` (sign-off top_gc2 on run are_top_gc_eco unless named):
+- the top's setup and slew: -170.9 ps at SS on `u_ingress.acc_data[221]` and 84 slew misses. The repair's buffer
+  net `net5576` runs 677 um from the channel's east end to the south strip, where the way down between u_lane1 and
+  u_lane2 is a 4.43 um channel (`runs/are_top_gc_eco.rst`). A second pass of the ECO stage on the routed database was
+  tried and stopped in its repair with EST-0104 (inconsistent parasitics state); it is not in the flow;
+- routing and LVS: the short of `acc_data[64]` to VDD_LANE at u_lane1's west edge, where the net drops from M7 onto
+  the end of the lane's M6 VDD strap; the ECO stage's reroute of the net put it back on the same spot;
+- the port registers' clock arrival: 64 of 810 beyond 58.8 ps of their mean after routing, from a clock net of the
+  west strip's tree that the router took round; the clock tree stage's estimate had them within 28.2 ps;
+- IR drop: VDD 2.42% and VDD_LANE 2.02% with the bump array as built. The array of commit 3c0662a passed sign-off's
+  IR check when laid anew on this database (ad hoc run ir_oy-15s), and needs the top built through with it: the clean
+  `make signoff` run started with it, and its placement and routes up to the repair stage equal this run's;
+- `make signoff` end to end: the lane part ran in a clean clone and rebuilt the lane byte for byte; the top part at
+  commit 7a3a257 had not finished within the session (the top's stages take about four hours, the ECO stage one,
+  both sign-off runs and the own checks about two and a half more); with the stages' digests it can go on where it
+  stopped;
+- DRT-1231 at `u_chunk_ctrl.contributions[17]/SE` came back in every ECO route of the floorplan before; the ECO
+  stage of run are_top_gc_eco did not meet it;
+- the top's free-area utilization, 34.3% at the raised floorplan (28.3% of standard cells at the end) against the
+  specification's 52%: the strips are sized from track counts, and the congestion asked for more room, not less;
 - synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
   the relays stand as one copy with buffers to each lane;
 - the bench's isolation probes live in the clamp and clock gate cell models, so they watch only builds with those
