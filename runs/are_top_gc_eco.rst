@@ -102,7 +102,11 @@ The same probe on the database before the repair (the trial's ECO stage without 
 routing stage made them, not the ECO stage. The latest, ``u_egress.out_word[235..239]`` at (1.242, 87) um, hang
 from ``clknet_5_5_0_clk_regs_west``, which drives 14 leaf buffers from (39.9, 72.8) um and was routed 170.1 um over
 a half perimeter of 59.6 um (``runs/probes/clock_path.py``). The clock tree stage estimates clock wires on M5; the
-router took this net round. Not fixed here.
+router took this net round. In ``final.def`` the net leaves its driver in the macro channel at (40.2, 72.4) um, runs
+south on M5 at x = 37.9 um to y = 32.5 um, west on M4 through the corridor under the lower macro of the west
+history column (x 21.4 to 38.1 um, y 35.9 to 119.9 um; its obstruction covers M1 to M4), and north on M5 and M7 at
+x = 5 to 8 um to its leaves in the port band: the macro stands between the driver and its leaves, and the net did
+not cross it on M6. Not fixed here.
 
 IR drop and the bump array
 --------------------------
