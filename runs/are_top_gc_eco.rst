@@ -179,4 +179,7 @@ lane (build/lane of are_lane_record's database). Its GDS differs only in the lib
 the new bump array, then both sign-off runs and the own checks). Its database after the repair stage
 (4_route_repair.odb), written out as DEF, equals this run's in its components, rows, blockages and nets once the bump
 terminals are taken out (the PINS section, and the bump pins in the supply nets' lists), so the bump array changes
-nothing up to that stage. The clone had not finished when this record was written.
+nothing up to that stage. Its routing stage was ended by the kernel's out-of-memory killer (26.7 GB resident)
+while a CI dry run, sign-off top_gc2 and the power-off simulation shared the machine's 47 GB; ``make signoff`` was
+started again in the clone, went on from the routing stage by the digests, and had not finished when this record
+was written.

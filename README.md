@@ -39,7 +39,7 @@ On the floorplan before (sign-off top_head at commit 532f742, `runs/are_top_sign
 `make signoff` builds the top with 20 iterations of detailed routing and the ECO stage's repair, and writes the IR
 check's feed points from the bumps of the database it built. Started in a clean clone at commit 7a3a257, it rebuilt
 the lane, then the top with the new bump array; through the repair stage that top equals run are_top_gc_eco's but
-for the bump terminals. The run had not finished when this file was written.
+for the bump terminals. Its routing stage was ended by the kernel's out-of-memory killer while a CI dry run, the top's sign-off and the power-off simulation shared the machine; restarted from that stage, the run had not finished when this file was written.
 
 ## Targets and results
 
