@@ -17,10 +17,28 @@
 #   figures are reported.
 #
 # ECO_REPAIR=0 (make's TOP_ECO_REPAIR) leaves the repair out and keeps the filled routed database.
+#
+# A second pass runs the same stage again, in a session of its own, on the first pass's database (make's
+# TOP_ECO_PASSES=2): ECO_INPUT names the database read, ECO_STAGE the database written and the prefix of the stage's
+# reports, and ECO_MARKERS the marker report whose nets are routed again. ECO_EDGE_OBSTRUCTIONS=1 puts a routing
+# obstruction over each of those markers that lies at a lane's edge while the nets route again; the second pass sets
+# it, since its markers are those that the first pass left after routing their nets anew. ECO_CLOCK_DETOURS=1 routes
+# anew the clock nets whose global route strays from their pins' bounding box; the second pass sets it too.
 
 source $::env(COMMON_DIR)/open.tcl
 source $::env(COMMON_DIR)/corners.tcl
-open_corners $::env(BUILD_DIR)/5_route.odb
+proc stage_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_input [stage_setting ECO_INPUT 5_route]
+set eco_stage [stage_setting ECO_STAGE 6_eco]
+set eco_markers [stage_setting ECO_MARKERS 5_route_drc.rpt]
+set edge_obstructions [expr {[stage_setting ECO_EDGE_OBSTRUCTIONS 0] eq "1"}]
+set clock_detours [expr {[stage_setting ECO_CLOCK_DETOURS 0] eq "1"}]
+open_corners $::env(BUILD_DIR)/$eco_input.odb
 source $::env(LEVEL_DIR)/cts.tcl
 source $::env(LEVEL_DIR)/route.tcl
 source $::env(LEVEL_DIR)/eco.tcl
@@ -37,13 +55,22 @@ set repair [expr {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"
 # the repair, the stage writes it only at its end, so that a stopped repair leaves no database that make would take
 # for the stage's result.
 proc fill_and_write {fill_cells} {
+  global eco_stage
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  write_db $::env(BUILD_DIR)/6_eco.odb
+  write_db $::env(BUILD_DIR)/$eco_stage.odb
 }
 if {!$repair} {
   fill_and_write $fill_cells
+}
+
+# Take out the filler cells of an earlier ECO pass before any parasitics are read
+# Removed after the extracted parasitics were read, they stopped the repair (EST-0104, inconsistent parasitics
+# state): an ad hoc probe on the database of run are_top_gc_eco met that error with the fillers removed after reading
+# and passed the repair with them removed first (2026-12-26). The routing stage's database has no fillers.
+if {$repair} {
+  remove_fillers
 }
 
 # Extract parasitics and read them at both corners
@@ -60,6 +87,57 @@ proc extract_corners {spef} {
   }
 }
 
+# Clear the clock nets whose global route leaves their pins' bounding box by more than 15 um (ECO_CLOCK_DETOURS=1)
+# In run are_top_gc_eco two branch nets of the west strip's tree, driven from the channel east of the lower west
+# history macro, were routed round that macro on M4 instead of over it: clknet_5_5_0_clk_regs_west 170.1 um and
+# clknet_5_4_0_clk_regs_west 137.9 um against 59.6 and 56.3 um half perimeters, their guides spanning boxes of 97.5
+# and 74.2 um half perimeter. The port registers below them came 64 of 810 more than 58.8 ps after the mean
+# (sign-off top_gc2), where the clock tree stage's estimate had them all within 28.2 ps (ad hoc probes). Cleared
+# before extraction, such a net is timed by the repair on the placement estimate, and it is routed anew once
+# incremental global routing starts.
+set detoured_clocks {}
+if {$repair && $clock_detours} {
+  set microns [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set guides [$net getGuides]
+    if {[llength $xs] < 2 || ![llength $guides]} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set pins_half_perimeter [expr {$x1 - $x0 + $y1 - $y0}]
+    foreach guide $guides {
+      set box [$guide getBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set guides_half_perimeter [expr {$x1 - $x0 + $y1 - $y0}]
+    if {$guides_half_perimeter - $pins_half_perimeter > 15 * $microns} {
+      lappend detoured_clocks $net
+      odb::dbWire_destroy [$net getWire]
+      puts [format "eco: clock net %s cleared, its guides %.1f um round its pins' %.1f um" [$net getName] \
+        [expr {double($guides_half_perimeter) / $microns}] [expr {double($pins_half_perimeter) / $microns}]]
+    }
+  }
+  puts "eco: [llength $detoured_clocks] detoured clock nets cleared"
+}
+
 # Keep each routed wire in its net's global wire
 # Extraction rewrites every wire in its own order, and the detailed router reads those wires back wrongly (see the
 # lanes' ECO stage). The repair puts the kept wires back before it routes.
@@ -73,7 +151,7 @@ if {$repair} {
 }
 
 define_process_corner -ext_model_index 0 X
-extract_corners $reports/6_eco_before.spef
+extract_corners $reports/${eco_stage}_before.spef
 report_corners "eco before repair"
 
 # Count what extracted timing finds
@@ -169,7 +247,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # nets (70,068 um) and no overflow, and an ad hoc detailed route of those guides ended iteration 0 with 20,778
 # markers against 27,048 for the reserve's (runs/are_top_eco.rst).
 set_layer_adjustment {M2-M7 -1.0}
-remove_fillers
 
 # Put back the wires kept before extraction
 foreach net [$block getNets] {
@@ -194,6 +271,33 @@ foreach inst [$block getInsts] {
 
 # Start incremental global routing on the default router, which reads the routed wires as usage
 global_route -start_incremental
+
+# Hand each cleared clock net to the incremental global router as a new net of the same name and pins
+# Its guides stay the router's route of the net until the net goes: taking a sink off and putting it back left
+# clknet_5_5_0_clk_regs_west with the same 117 guides (ad hoc run on the database of run are_top_gc_eco). A new net
+# leaves its parasitics invalid, and the resizer refuses to start with any left so (EST-0104), so the placement
+# estimate is set again and the extraction read again over it, as before.
+foreach net $detoured_clocks {
+  set name [$net getName]
+  set sig_type [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+if {[llength $detoured_clocks]} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/${eco_stage}_before.spef
+  }
+}
 
 # Repair slew, capacitance, setup and hold
 # Hold is repaired with the uncertainty at the lanes' clock pins of the repair at global route, since the lanes'
@@ -234,16 +338,71 @@ dict for {name terms} [net_pins $block] {
 }
 puts "eco: $changed nets changed by the repairs"
 
-# Clear the wires of the nets that the routing stage left with markers
-set marked [marker_nets $block $reports/5_route_drc.rpt]
+# Clear the wires of the nets that the routing stage, or the earlier pass, left with markers
+set marked [marker_nets $block $reports/$eco_markers]
 foreach name $marked {
   clear_wire [$block findNet $name]
 }
 puts "eco: [llength $marked] nets with routing markers cleared: [join $marked {, }]"
 
+# Markers within 0.5 um of a lane's edge, from a detailed router's marker report, as boxes in database units with
+# their layers
+# In run are_top_gc_eco the routing stage left a short on M6 where acc_data[64] drops from M7 along u_lane1's west
+# edge onto the end of one of the lane's M6 VDD straps, and the first ECO pass, which routed that net anew, left the
+# same short (sign-off top_gc2).
+proc lane_edge_markers {block report distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($distance * $dbu)}]
+  set found {}
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "are_lane"} {
+      lappend lanes [$inst getBBox]
+    }
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {- x0 y0 x1 y1 layer} [regexp -all -inline \
+    {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $text] {
+    set bx0 [expr {round($x0 * $dbu)}]
+    set by0 [expr {round($y0 * $dbu)}]
+    set bx1 [expr {round($x1 * $dbu)}]
+    set by1 [expr {round($y1 * $dbu)}]
+    foreach box $lanes {
+      set near_x [expr {abs($bx0 - [$box xMin]) <= $margin || abs($bx1 - [$box xMax]) <= $margin}]
+      set near_y [expr {abs($by0 - [$box yMin]) <= $margin || abs($by1 - [$box yMax]) <= $margin}]
+      set inside_x [expr {$bx1 >= [$box xMin] - $margin && $bx0 <= [$box xMax] + $margin}]
+      set inside_y [expr {$by1 >= [$box yMin] - $margin && $by0 <= [$box yMax] + $margin}]
+      if {(($near_x && $inside_y) || ($near_y && $inside_x)) && [list $bx0 $by0 $bx1 $by1 $layer] ni $found} {
+        lappend found [list $bx0 $by0 $bx1 $by1 $layer]
+      }
+    }
+  }
+  return $found
+}
+
+# Obstruct each such marker, grown by 0.3 um, on its layer while the nets route again (ECO_EDGE_OBSTRUCTIONS=1)
+set obstructions {}
+if {$edge_obstructions} {
+  set grow [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  foreach marker [lane_edge_markers $block $reports/$eco_markers 0.5] {
+    lassign $marker x0 y0 x1 y1 layer_name
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco: marker layer $layer_name not in the technology"
+    }
+    set box [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+    set microns [$block getDbUnitsPerMicron]
+    puts "eco: obstruction on $layer_name over [join [lmap v $box {expr {double($v) / $microns}}] { }] um"
+  }
+  puts "eco: [llength $obstructions] obstructions at lane edges"
+}
+
 # End incremental global routing
 # Overflow is allowed, since the detailed router judges the result and the top routes with some left.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_stage}_congestion.rpt
 
 # Route the nets without wires
 # The router keeps every routed net and works on it only where a marker calls for that. A pin that loses its access
@@ -256,15 +415,15 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted nets to route"
 
-# Keep the repaired, globally routed database for inspection; the stage's result is 6_eco.odb
-write_db $::env(BUILD_DIR)/6_eco_repaired.odb
+# Keep the repaired, globally routed database for inspection; the stage's result is $eco_stage.odb
+write_db $::env(BUILD_DIR)/${eco_stage}_repaired.odb
 proc route_and_repair_antennas {reports} {
-  global route_iterations antenna_iterations
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  global route_iterations antenna_iterations eco_stage
+  detailed_route -output_drc $reports/${eco_stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
   set antenna_round 0
-  while {[check_antennas -report_file $reports/6_antennas.log] > 0 && $antenna_round < $antenna_iterations} {
+  while {[check_antennas -report_file $reports/${eco_stage}_antennas.log] > 0 && $antenna_round < $antenna_iterations} {
     repair_antennas
-    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $reports/${eco_stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
     incr antenna_round
   }
 }
@@ -306,14 +465,17 @@ while 1 {
       }
     }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_stage}_congestion.rpt
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
 puts "eco: repaired and routed in [expr {([clock seconds] - $start + 30) / 60}] min"
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 fill_and_write $fill_cells
-extract_corners $reports/6_eco_after.spef
+extract_corners $reports/${eco_stage}_after.spef
 report_corners "eco after repair"
 puts "eco: left [join [count_violations] {, }]"
