@@ -53,11 +53,12 @@ SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top flat-timing flat-timing-se
   check-targets-selftest check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
   check-xreset check-xreset-selftest
 # The top is built with 20 iterations of detailed routing and the ECO stage with its repair, the settings of run
-# are_top_gc_eco. On the floorplan before commit b7a94ac the repair made setup worse (runs/are_top_eco.rst), and the
-# recorded sign-offs of that floorplan left it out.
+# are_top_gc_eco, and then a second ECO pass on the first pass's database (runs/are_top_eco_pass2.rst). On the
+# floorplan before commit b7a94ac the repair made setup worse (runs/are_top_eco.rst), and the recorded sign-offs of
+# that floorplan left it out.
 # The IR check's feed points are written from the bumps of the database just built (flow/top/sources.tcl), so a
 # change of the bumps reaches the check; git shows whether the committed copy was that build's.
-SIGNOFF_TOP_SETTINGS ?= TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1
+SIGNOFF_TOP_SETTINGS ?= TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=2
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views

@@ -76,3 +76,8 @@ gc_nr_ir,2026-12-25,are_top,sign-off --only ir on the trial's database without E
 ir_oy-15s,2026-12-25,are_top,sign-off --only ir on gc_nr's database with the bumps laid anew 15 um south (VDD 1.76% VDD_LANE 1.93% VSS 1.67%; PASS; ad hoc; the array of 3c0662a),,,,,,,,3c0662a
 ir_oy-17s,2026-12-25,are_top,sign-off --only ir on gc_nr's database with the bumps laid anew 17 um south (VDD 1.77% VDD_LANE 1.98% VSS 1.76%; PASS; ad hoc),,,,,,,,b7a94ac
 are_lane_clean,2026-12-25,are_lane,make lane-views in a clean clone (views; final.v; final.def; final.odb byte-identical to the final lane; GDS equal by strmcmp),,,,,,,,b7a94ac
+are_top_clean,2026-12-26,are_top,make signoff in a clean clone (one ECO pass; the top equal to are_top_gc_eco's but for the bumps; lane SIGNOFF PASS 27; top SIGNOFF FAIL 22 passed on that commit's stale records: drc clocks record; open: routing lvs slack electrical; IR PASS),-170.9,-170.9,2.7,,0 DRC markers; 2 routing markers,,,7a3a257
+are_top_eco_pass2,2026-12-26,are_top,6_eco second ECO pass extracted after repair and incremental routing of 166 nets (on are_top_clean's first pass; TOP_ECO_PASSES=2 by make's commands),19.6,0.0,15.0 (FF; flow constraints),,2 (after iteration 20),,,3fe7ce3
+e2_probe,2026-12-26,are_top,sign-off --only clocks slack electrical ir lvs routing on are_top_eco_pass2 (no sign-off; the rows of top_gc2; port skew 47.7 ps; IR VDD 1.76% VDD_LANE 1.93% VSS 1.67%; 81 slew misses; 1 short),16.2,0.0,15.0,,2 routing markers,,,3fe7ce3
+are_top_eco_pass2e,2026-12-26,are_top,second ECO pass with a V6 obstruction along u_lane1's west edge (runs/are_top_eco_pass2e.diff; not kept: the short moved past it),19.6,0.0,15.0 (FF; flow constraints),,2 (after iteration 20),,,3fe7ce3
+top_p2,2026-12-26,are_top,sign-off of are_top_eco_pass2 (SIGNOFF OPEN 26 passed; open: routing lvs electrical; recorded; port skew 47.7 ps; IR 1.93%),16.2,0.0,15.0,,0 DRC markers; 2 routing markers,7882.9,,3fe7ce3

@@ -7,39 +7,37 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level (run are_top_gc_eco, after the ECO stage with its repair): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_eco_pass2, after the second ECO pass): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
 
 The design is **not signed off**. The lane partition is routed, with GDS and hand-off views, and its full sign-off
-run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`); `make lane-views` in a clean clone
-rebuilt its views, netlist, DEF and database byte for byte (`runs/are_top_gc_eco.rst`).
+run ends **SIGNOFF PASS** (run are_lane_record, recorded in `runs/signoff.csv`); `make signoff` in a clean clone
+rebuilt it and its sign-off ended SIGNOFF PASS, 27 passed, again (`runs/are_top_clean_signoff.rst`).
 
-The top now stands on the raised floorplan of commit b7a94ac: u_lane1 and u_lane0 stand 17.28 um higher than the
-south arm's lanes, and each history column's two macros stand apart at the height of the channel above u_lane1, so
-the west strip's nets reach the south strip under u_lane1 and the channel above it on M2 and M4
-(`runs/are_top_corner_trial.rst`). Built to GDS with the ECO stage's repair (run are_top_gc_eco,
-`runs/are_top_gc_eco.rst`), its full recorded sign-off (run top_gc2, `runs/are_top_signoff_gc.txt`) ends
-**SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical)**; every open check has its row in `signoff/pending`:
-- setup -170.9 ps at SS on 1 of 21,033 endpoints, through one repair net routed 677 um between pins 140 um apart,
-  and 84 slew misses; hold is met;
-- one short, VDD_LANE to `acc_data[64]`, where that net drops from M7 onto the end of u_lane1's VDD strap at the
-  lane's west edge (routing and LVS); DRC is clean;
-- 64 of 810 port registers are clocked more than 58.8 ps from their mean (worst 83.4 ps), since the router took one
-  clock net of the west strip's tree round (170.1 um over a half perimeter of 59.6 um); at the clock tree stage they
-  lay within 28.2 ps;
-- IR drop VDD 2.42% and VDD_LANE 2.02% against 2%: the taller west arm left its northwest corner 90 um from a VDD
-  bump. Commit 3c0662a moves the bump array 15 um south, which gives the west arm a fifth row; on this floorplan's
-  database with its bumps laid anew, sign-off's IR check read VDD 1.76%, VDD_LANE 1.93% and VSS 1.67% (ad hoc run
-  ir_oy-15s). That array changes the power grid stage, and the top has not been built through with it.
+The top stands on the raised floorplan of commit b7a94ac (u_lane1 and u_lane0 17.28 um higher than the south arm's
+lanes, each history column's macros apart at the channel above u_lane1; `runs/are_top_corner_trial.rst`) with the
+bump array of commit 3c0662a. `make signoff` builds it with the ECO stage's repair and then a second ECO pass on the
+first pass's database (`TOP_ECO_PASSES=2`, `runs/are_top_eco_pass2.rst`). That build (run are_top_eco_pass2: the
+clean clone's first pass, then the second pass by make's own commands) has its full recorded sign-off, top_p2
+(`runs/are_top_signoff_p2.txt`): **SIGNOFF OPEN, 26 passed (open: routing, lvs, electrical)**. DRC is clean, and
+every open check has its row in `signoff/pending`:
+- setup and hold are met at every corner and mode: setup +16.2 ps at SS, hold +15.0 ps at FF; the second pass
+  repaired the last endpoint, behind a repair net that the first pass had routed 677 um between pins 140 um apart;
+- the port registers' clock arrival is within 47.7 ps of the mean (58.8 ps allowed): the second pass routed anew the
+  two clock nets of the west strip's tree that the router had taken round the lower west history macro;
+- IR drop VDD 1.76%, VDD_LANE 1.93%, VSS 1.67% against 2% with the new bump array;
+- open: 81 slew misses at SS (worst 0.580 ns against 0.32 ns), most on scan enable pins of u_ingress's buffer
+  registers, behind a BUFx16f whose net runs 179.9 um over a half perimeter of 89.3 um;
+- open: one short, VSS to `acc_data[64]`, where that net runs on the first M7 track inside u_lane1's outline along
+  its west edge and drops by a V6 via onto the end of one of the lane's M6 straps (routing and LVS). An obstruction
+  over the marker moved it 0.64 um down the edge, from a VDD strap onto a VSS strap; a wider one on V6 moved the via
+  just past its end (run are_top_eco_pass2e, not kept). DRC is clean.
 
-On the floorplan before (sign-off top_head at commit 532f742, `runs/are_top_signoff_head.txt`) the top read setup
--504.3 ps on 282 endpoints, 1,174 slew misses and 14 routing shorts, and the ECO stage's repair made setup worse
-(run are_top_eco2), since the west strip's nets had no room into the south strip and the channel
-(`runs/are_top_eco.rst`). The raised floorplan costs 15,512 um2 of bounding box (104,447 against 88,935 um2).
-
-`make signoff` builds the top with 20 iterations of detailed routing and the ECO stage's repair, and writes the IR
-check's feed points from the bumps of the database it built. Started in a clean clone at commit 7a3a257, it rebuilt
-the lane, then the top with the new bump array; through the repair stage that top equals run are_top_gc_eco's but
-for the bump terminals. Its routing stage was ended by the kernel's out-of-memory killer while a CI dry run, the top's sign-off and the power-off simulation shared the machine; restarted from that stage, the run had not finished when this file was written.
+`make signoff` ran end to end in a clean clone at commit 7a3a257, before the second pass existed
+(`runs/are_top_clean_signoff.rst`): it rebuilt the lane and the top to GDS, and its top, equal to run
+are_top_gc_eco's but for the bumps, ended SIGNOFF FAIL on records of the floorplan before that commit still held
+(a DRC row with nothing under it, no row for the port registers' clocks, the recorded figures of top_rec5), with IR
+passing on the new bumps. The second pass has been run by make's commands on that clone's first pass, not yet in a
+clean clone of its own.
 
 ## Targets and results
 
@@ -58,16 +56,16 @@ for the bump terminals. Its routing stage was ended by the kernel's out-of-memor
 | Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
 | Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
 | Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | raised floorplan: 2 short markers after the ECO stage's route (1 short, VDD_LANE to acc_data[64] at u_lane1's west edge; the routing stage left the same one); floorplan before: 14 shorts after iteration 20 at u_lane1's west edge (33 with the keep-outs of are_top_keepout) | are_top_gc_eco, b7a94ac (runs/are_top_gc_eco.rst); are_top_reroute, e2ebaeb (runs/are_top_reroute.rst) |
-| Top routed setup and hold WNS, every mode and corner | at least 0 | raised floorplan with the ECO repair: setup -170.9 ps at SS on 1 endpoint (func and mbist), +84.3 ps at TT, +231.1 ps at FF; hold +28.2 ps at SS, +2.7 ps at FF; floorplan before, without the ECO repair: setup -504.3 ps at SS (282 endpoints), output setup -337.7 ps, hold -20.7 ps at FF | top_gc on are_top_gc_eco, b7a94ac; top_rec5 on are_top_reroute, 5f5ebe4 |
-| Top slew and capacitance | Liberty's and the SDC's limits | raised floorplan: 84 slew misses at SS (75 TT, 74 FF), worst 1.371 ns on the detoured repair net, capacitance met; floorplan before: 1,174 slew and 16 capacitance misses | top_gc; top_rec5 |
-| Top port registers' clock arrival | within 58.8 ps of their mean | raised floorplan: 64 of 810 over, worst 83.4 ps at SS (within 28.2 ps at the clock tree stage's estimate by an ad hoc probe; one clock net routed 170.1 um over a 59.6 um half perimeter); met on the floorplan before | top_gc, are_top_gc_eco (runs/are_top_gc_eco.rst); top_rec4, top_head |
-| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | raised floorplan: from -589.7 ps setup at SS on 8 endpoints, 32 hold endpoints at FF and 251 slew misses to -170.9 ps on 1, hold met at sign-off and 84 slew misses; 99 buffers for slew, 5 resized for setup, 571 hold buffers; 1,349 nets routed to 2 markers in 58 min; floorplan before (stage of 6af7df2): setup -1,428.9 ps at SS after the repair (-504.3 ps without it), 3 markers | are_top_gc_eco, b7a94ac (runs/are_top_gc_eco.rst); are_top_eco2, 6af7df2 (runs/are_top_eco.rst) |
+| Top detailed route, markers | none | second ECO pass: 2 short markers (1 short, VSS to acc_data[64] on V6 at u_lane1's west edge, 0.64 um below the first pass's); first pass: 2 (1 short, VDD_LANE to acc_data[64]; the routing stage left the same one); floorplan before: 14 shorts after iteration 20 at u_lane1's west edge | are_top_eco_pass2, 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_gc_eco, b7a94ac; are_top_reroute, e2ebaeb |
+| Top routed setup and hold WNS, every mode and corner | at least 0 | second ECO pass: setup +16.2 ps at SS, +166.7 ps at TT, +245.6 ps at FF; hold +26.1 ps at SS, +15.0 ps at FF; first pass: setup -170.9 ps at SS on 1 endpoint; floorplan before, without the ECO repair: setup -504.3 ps at SS (282 endpoints), hold -20.7 ps at FF | top_p2 on are_top_eco_pass2, 3fe7ce3; top_gc on are_top_gc_eco, b7a94ac; top_rec5 on are_top_reroute, 5f5ebe4 |
+| Top slew and capacitance | Liberty's and the SDC's limits | second ECO pass: 81 slew misses at SS (74 TT, 73 FF), worst 0.580 ns, most on scan enable pins of u_ingress's buffer registers at 0.50 ns; capacitance met; first pass: 84, worst 1.371 ns on the detoured repair net; floorplan before: 1,174 slew and 16 capacitance misses | top_p2; top_gc; top_rec5 |
+| Top port registers' clock arrival | within 58.8 ps of their mean | second ECO pass: within 47.7 ps at SS (43.0 TT, 40.2 FF), 0 of 810 over; first pass: 64 of 810 over, worst 83.4 ps, with two clock nets routed round the lower west history macro (170.1 and 137.9 um over half perimeters of 59.6 and 56.3 um; 93.3 and 86.0 um after the second pass) | top_p2, are_top_eco_pass2 (runs/are_top_eco_pass2.rst); top_gc, are_top_gc_eco |
+| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | second pass on the first pass's database: from -170.9 ps setup at SS on 5 endpoints (with the two detoured clock nets on the placement estimate), 13 hold endpoints at FF and 84 slew misses to +19.6 ps setup, +15.0 ps hold and 81 slew misses (the stage's figures); 2 buffers for slew, 26 resized, 66 hold buffers; 166 nets routed to 2 markers in 48 min; first pass (raised floorplan): from -589.7 ps on 8 endpoints, 32 hold endpoints and 251 slew misses to -170.9 ps on 1 and 84 slew misses; 1,349 nets routed in 58 min (49 min in the clean clone); floorplan before (stage of 6af7df2): setup -1,428.9 ps at SS after the repair | are_top_eco_pass2, 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_gc_eco, b7a94ac (runs/are_top_gc_eco.rst); are_top_eco2, 6af7df2 (runs/are_top_eco.rst) |
 | Top floorplan trials to the routing stage's global route | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on the floorplan before), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both (gapcorner, on main since commit b7a94ac): overflow 2,301, routed to 2 markers, 540,371 um of wire (678,645), extracted before any repair -589.7 ps SS on 8 endpoints | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
 | Top routing detours, west strip to south strip | - | 350 of 851 nets over 50 um longer than their pins' half perimeter (49,996 um in all); channel to west strip 175 of 384 | 5_route.odb of are_top_reroute, ad hoc count (runs/are_top_eco.rst) |
 | Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
 | Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
-| Top static IR drop at 1x (top share) | 2.0% | raised floorplan, bumps as built: VDD 2.42%, VDD_LANE 2.02%, VSS within 2%; with the array of commit 3c0662a laid anew on that database (ad hoc, not built through): VDD 1.76%, VDD_LANE 1.93%, VSS 1.67%; floorplan before: VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% | top_gc on are_top_gc_eco; ir_oy-15s (runs/are_top_gc_eco.rst); top_rec5 |
+| Top static IR drop at 1x (top share) | 2.0% | bump array of 3c0662a, built through: VDD 1.76%, VDD_LANE 1.93% (u_lane3), VSS 1.67%; the old array on the same floorplan: VDD 2.42%, VDD_LANE 2.02%; floorplan before: VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% | top_p2 on are_top_eco_pass2; the clean clone's sign-off (PASS); top_gc on are_top_gc_eco; top_rec5 |
 | Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
 | Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
 | Top free-area utilization | 52% start | raised floorplan: 34.3% at the floorplan (cells and macros), standard cells 25.9% placed and 28.3% final; lane-mouth floorplan 42.3%; corridor floorplan 44.0% at the floorplan, 47.8% placed | are_top_gc_eco (`floorplan-check-top`, `check-targets`); dc5952f; are_top_place_corridor |
@@ -78,8 +76,8 @@ for the bump terminals. Its routing stage was ended by the kernel's out-of-memor
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | raised floorplan (are_top_gc_eco): scan flush, reset and memory BIST PASS; flat timing FAIL (setup -170.9 ps at SS, the same endpoint; hold met, +1.9 ps at FF); targets FAIL (free-area utilization 28.3%); four-state power-off run PASS (RTL with the lane netlists 1,443 s, final netlists 2,068 s); on are_top_reroute: flat timing FAIL (-504.3 ps), targets FAIL (37.3%), scan, reset, BIST and power-off PASS; every self-test PASS (fails on its damaged input) | `make` targets on are_top_gc_eco at 7a3a257 (runs/are_top_gc_eco.rst); are_top_reroute, e2ebaeb (runs/are_top_reroute.rst, runs/netlist_checks.rst) |
-| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed); top on the raised floorplan SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical; none failed); floorplan before: SIGNOFF OPEN, 24 passed (open: routing, drc, lvs, slack, electrical) | are_lane_record, 37969b5; top_gc2 on are_top_gc_eco, 7a3a257 (runs/are_top_signoff_gc.txt); top_head, 532f742 |
+| Own checks on the top's final netlist | pass | after the second ECO pass (are_top_eco_pass2): flat timing PASS (setup +9.1 ps at SS, hold +1.9 ps at FF), scan flush, reset and memory BIST PASS, targets FAIL (free-area utilization 28.3%), power-off run still running when this file was written; first pass in the clean clone (make signoff at 7a3a257): flat timing FAIL (-170.9 ps), targets and floorplan-check-top FAIL (utilization), scan and power-off PASS, and the power-off self-test, memory BIST and reset checks still running when this file was written; every self-test PASS (fails on its damaged input) | `make` targets in the sign-off worktree at 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_clean, 7a3a257 (runs/are_top_clean_signoff.rst) |
+| Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed; again in the clean clone); top after the second ECO pass: SIGNOFF OPEN, 26 passed (open: routing, lvs, electrical; none failed); first pass: SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical), and in the clean clone at 7a3a257 SIGNOFF FAIL, 22 passed (failed on that commit's stale records: drc, clocks, record; open: routing, lvs, slack, electrical; IR passed) | are_lane_record, 37969b5; top_p2 on are_top_eco_pass2, 3fe7ce3 (runs/are_top_signoff_p2.txt); top_gc2 on are_top_gc_eco, 7a3a257; are_top_clean at 7a3a257 (runs/are_top_clean_signoff.rst) |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
 leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
@@ -100,25 +98,21 @@ frozen), the self-checking bench (`tb/`) with the twelve runs of the design revi
 (`tests/unit/`), the constraints of both levels in the three modes (`sdc/`), the UPF (`upf/`), the lane's flow from
 synthesis to GDS and hand-off views, the top's flow to GDS, a full recorded sign-off run of each level, and the
 project's own checks (`scripts/`: floorplan and targets, flat timing, netlist simulations), each with a self-test on
-a bad input. `make signoff` has rebuilt the lane from a clean clone; its top and sign-off part was still running
-(above).
+a bad input. `make signoff` has run end to end in a clean clone (at commit 7a3a257, with one ECO pass; above).
 
-Open, with their records in `runs/` and `signoff/pending` (sign-off top_gc2 on run are_top_gc_eco unless named):
-- the top's setup and slew: -170.9 ps at SS on `u_ingress.acc_data[221]` and 84 slew misses. The repair's buffer
-  net `net5576` runs 677 um from the channel's east end to the south strip, where the way down between u_lane1 and
-  u_lane2 is a 4.43 um channel (`runs/are_top_gc_eco.rst`). A second pass of the ECO stage on the routed database was
-  tried and stopped in its repair with EST-0104 (inconsistent parasitics state); it is not in the flow;
-- routing and LVS: the short of `acc_data[64]` to VDD_LANE at u_lane1's west edge, where the net drops from M7 onto
-  the end of the lane's M6 VDD strap; the ECO stage's reroute of the net put it back on the same spot;
-- the port registers' clock arrival: 64 of 810 beyond 58.8 ps of their mean after routing, from a clock net of the
-  west strip's tree that the router took round; the clock tree stage's estimate had them within 28.2 ps;
-- IR drop: VDD 2.42% and VDD_LANE 2.02% with the bump array as built. The array of commit 3c0662a passed sign-off's
-  IR check when laid anew on this database (ad hoc run ir_oy-15s), and needs the top built through with it: the clean
-  `make signoff` run started with it, and its placement and routes up to the repair stage equal this run's;
-- `make signoff` end to end: the lane part ran in a clean clone and rebuilt the lane byte for byte; the top part at
-  commit 7a3a257 had not finished within the session (the top's stages take about four hours, the ECO stage one,
-  both sign-off runs and the own checks about two and a half more); with the stages' digests it can go on where it
-  stopped;
+Open, with their records in `runs/` and `signoff/pending` (sign-off top_p2 on run are_top_eco_pass2 unless named):
+- the top's slew: 81 misses at SS, worst 0.580 ns at `wire5671/A`, most on scan enable pins of u_ingress's buffer
+  registers at 0.50 ns, on `net11347`, a BUFx16f in the channel above u_lane1 whose 20 sinks reach down to 42.6 um
+  (179.9 um routed over a half perimeter of 89.3 um). The ECO passes repair on the extraction but time their new
+  wires on the placement estimate, which the routed wires exceed;
+- routing and LVS: the short of `acc_data[64]` at u_lane1's west edge, where the net runs on the first M7 track
+  inside the lane's outline and drops by a V6 via onto the end of one of the lane's M6 straps. Obstructions over the
+  marker in the second ECO pass moved the via along the edge and then just past the obstruction, still inside the
+  lane (`runs/are_top_eco_pass2.rst`). The lanes' signal pins are on M5 at their south edges, so no top signal
+  needs V6 over a lane; keeping signal V6 off the lanes' outlines from the routing stage on is the next step, not
+  yet tried;
+- `make signoff` with the second ECO pass has not run in a clean clone of its own: the pass was run by make's
+  commands on the clean clone's first pass (run are_top_eco_pass2);
 - DRT-1231 at `u_chunk_ctrl.contributions[17]/SE` came back in every ECO route of the floorplan before; the ECO
   stage of run are_top_gc_eco did not meet it;
 - the top's free-area utilization, 34.3% at the raised floorplan (28.3% of standard cells at the end) against the
