@@ -60,5 +60,9 @@ Own checks
 - ``check-scan``: PASS (all seven top chains and the lane's chain shifted through), and its self-test saw it fail on
   a cut chain;
 - ``check-poweroff``: PASS on the elaborated RTL with the lane netlists and on the final netlists;
-- ``check-poweroff-selftest``, ``check-mbist-netlist``, ``check-xreset`` and its self-test: still running when this
-  record was written.
+- ``check-poweroff-selftest``: PASS (the check failed on its damaged input);
+- ``check-mbist-netlist``: PASS (no fault, and the injected fault found);
+- ``check-xreset``: PASS, and its self-test saw it fail.
+
+``make signoff`` then ended with an error, as it does when any sign-off run or own check fails: here the top's
+sign-off, ``floorplan-check-top``, ``flat-timing`` and ``check-targets``.

@@ -132,4 +132,5 @@ In the sign-off worktree, one after another (``make`` targets):
 - ``check-targets``: FAIL, the top's free-area utilization 28.3% (8,017 um2 of cells in 28,347 um2; 39.0% with the
   macros) against the specification's start of 52%; the lane passes;
 - ``check-scan``, ``check-mbist-netlist``, ``check-xreset``: PASS;
-- ``check-poweroff``: started after the others, and still running when this record was written.
+- ``check-poweroff``: PASS on the elaborated RTL with the lane netlists (1,255 s) and on the final netlists
+  (1,940 s): 0 unknown events with the lane rail off.

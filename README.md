@@ -76,7 +76,7 @@ clean clone of its own.
 | Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
 | Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
 | Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | after the second ECO pass (are_top_eco_pass2): flat timing PASS (setup +9.1 ps at SS, hold +1.9 ps at FF), scan flush, reset and memory BIST PASS, targets FAIL (free-area utilization 28.3%), power-off run still running when this file was written; first pass in the clean clone (make signoff at 7a3a257): flat timing FAIL (-170.9 ps), targets and floorplan-check-top FAIL (utilization), scan and power-off PASS, and the power-off self-test, memory BIST and reset checks still running when this file was written; every self-test PASS (fails on its damaged input) | `make` targets in the sign-off worktree at 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_clean, 7a3a257 (runs/are_top_clean_signoff.rst) |
+| Own checks on the top's final netlist | pass | after the second ECO pass (are_top_eco_pass2): flat timing PASS (setup +9.1 ps at SS, hold +1.9 ps at FF), scan flush, reset, memory BIST and four-state power-off PASS, targets FAIL (free-area utilization 28.3%); first pass in the clean clone (make signoff at 7a3a257): flat timing FAIL (-170.9 ps), targets and floorplan-check-top FAIL (utilization), scan, power-off, memory BIST and reset PASS; every self-test PASS (fails on its damaged input) | `make` targets in the sign-off worktree at 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_clean, 7a3a257 (runs/are_top_clean_signoff.rst) |
 | Sign-off verdict | SIGNOFF PASS on both levels | lane SIGNOFF PASS (27 passed; again in the clean clone); top after the second ECO pass: SIGNOFF OPEN, 26 passed (open: routing, lvs, electrical; none failed); first pass: SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical), and in the clean clone at 7a3a257 SIGNOFF FAIL, 22 passed (failed on that commit's stale records: drc, clocks, record; open: routing, lvs, slack, electrical; IR passed) | are_lane_record, 37969b5; top_p2 on are_top_eco_pass2, 3fe7ce3 (runs/are_top_signoff_p2.txt); top_gc2 on are_top_gc_eco, 7a3a257; are_top_clean at 7a3a257 (runs/are_top_clean_signoff.rst) |
 
 Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
