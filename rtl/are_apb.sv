@@ -30,6 +30,7 @@ module are_apb (
   input  logic        event_chunk_done,
   output logic        scale_read_request,
   output logic [7:0]  scale_read_index,
+  input  logic        scale_read_issued,
   input  logic        scale_read_ack,
   input  logic [8:0]  scale_read_data,
   output logic        irq
@@ -121,29 +122,32 @@ module are_apb (
   assign finish = request && acknowledge_pclk;
 
   // Raise and drop the request, answer the bus
-  // Every flop here is cleared, data included, so a four-state run starts with no unknown.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
-      request_address <= '0;
-      request_write <= 1'b0;
-      request_wdata <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
       pready <= finish;
       pslverr <= finish && response_error;
-      if (start) begin
+      if (start)
         request <= 1'b1;
-        request_address <= paddr[11:2];
-        request_write <= pwrite;
-        request_wdata <= pwdata;
-      end
       if (finish) begin
         request <= 1'b0;
         prdata <= response_data;
       end
+    end
+  end
+
+  // Hold the command for the core
+  // No reset: presetn clears the request while the core may still take these fields, so they change only when a
+  // request starts. The core reads them only while its synchronized request is high.
+  always_ff @(posedge pclk) begin
+    if (apb_rst_n && start) begin
+      request_address <= paddr[11:2];
+      request_write <= pwrite;
+      request_wdata <= pwdata;
     end
   end
 
@@ -165,7 +169,8 @@ module are_apb (
   // Serve one access per request rising
   // The address and data are held by the APB side while the request is high, so they are taken without synchronizers.
   // The response is not reset, since the APB side may be sampling it; it is cleared once the request is seen low.
-  // A request that falls during a scale read leaves the read to finish unanswered.
+  // A request that falls during a scale read withdraws the read if the scale unit has not issued it, and otherwise
+  // lets it finish unanswered, so that no late acknowledge answers a later read.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
@@ -218,11 +223,16 @@ module are_apb (
               state <= IDLE;
             end
           end else if (!request_clk) begin
-            state <= SCALE_ABORT;
+            if (scale_read_issued) begin
+              state <= SCALE_ABORT;
+            end else begin
+              scale_read_request <= 1'b0;
+              state <= IDLE;
+            end
           end
         end
 
-        // Finish a scale read nobody waits for
+        // Finish an issued scale read nobody waits for
         SCALE_ABORT: begin
           if (scale_read_ack) begin
             scale_read_request <= 1'b0;

@@ -31,6 +31,7 @@ module are_scale (
   output logic                  clear_done,
   input  logic                  scale_read_request,
   input  logic [7:0]            scale_read_index,
+  output logic                  scale_read_issued,
   output logic                  scale_read_ack,
   output logic [8:0]            scale_read_data,
   output logic                  event_chunk_done,
@@ -325,6 +326,9 @@ module are_scale (
   end
 
   assign history_idle = !read_valid && !row_valid && !group_valid && !write_valid;
+
+  // a readback issued in this cycle or still in its three-cycle pipeline
+  assign scale_read_issued = readback_issue || readback_pending || readback_loaded;
 
   // scale readback for the register interface
   always_ff @(posedge clk) begin

@@ -70,6 +70,7 @@ module are_top (
   logic       status_busy;
   logic       scale_read_request;
   logic [7:0] scale_read_index;
+  logic       scale_read_issued;
   logic       scale_read_ack;
   logic [8:0] scale_read_data;
 
@@ -242,6 +243,7 @@ module are_top (
     .event_chunk_done    (event_chunk_done),
     .scale_read_request  (scale_read_request),
     .scale_read_index    (scale_read_index),
+    .scale_read_issued   (scale_read_issued),
     .scale_read_ack      (scale_read_ack),
     .scale_read_data     (scale_read_data),
     .irq                 (irq)
@@ -419,6 +421,7 @@ module are_top (
     .clear_done         (clear_done),
     .scale_read_request (scale_read_request),
     .scale_read_index   (scale_read_index),
+    .scale_read_issued  (scale_read_issued),
     .scale_read_ack     (scale_read_ack),
     .scale_read_data    (scale_read_data),
     .event_chunk_done   (event_chunk_done),

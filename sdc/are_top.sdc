@@ -132,8 +132,8 @@ set_false_path -hold -from $async_inputs
 
 # APB bridge between pclk and clk
 # Requests and acknowledges cross through two-flop synchronizers in a four-phase handshake. Address and write data are
-# held while the request is high, and read data while the acknowledge is high, so each path gets one core period and no
-# hold check.
+# held while the request is high (presetn does not clear them), and read data while the acknowledge is high, so each
+# path gets one core period and no hold check.
 set crossing_bound 1176
 # Bound the APB-to-core side of the handshake and its held address and write data.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound

@@ -146,7 +146,7 @@ reason = "four-phase request, through are_sync on clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
-reason = "held while the request is high; taken on clk once the synchronized request is seen"
+reason = "held while the request is high and not reset, so that presetn clearing the request cannot change them while the synchronized request is still high; loaded only when a request starts, and taken on clk once the synchronized request is seen"
 
 # APB bridge, clk to pclk
 [[crossing]]

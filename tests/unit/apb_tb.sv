@@ -16,6 +16,7 @@ module apb_tb;
   localparam int PCLK_HALF = 5000;
   localparam int CLK_HALF = 588;
   localparam int TIMEOUT_PCLK = 3000;
+  localparam int ANSWER_HOLD_CYCLES = 32;
 
   // Ports
   logic        pclk;
@@ -48,6 +49,7 @@ module apb_tb;
   logic        event_chunk_done;
   logic        scale_read_request;
   logic [7:0]  scale_read_index;
+  logic        scale_read_issued;
   logic        scale_read_ack;
   logic [8:0]  scale_read_data;
   logic        irq;
@@ -66,8 +68,13 @@ module apb_tb;
   int          scale_delay;
   int          scale_wait;
   int          scale_current_delay;
-  logic        scale_answered;
   int          scale_requests;
+  logic        readback_issue;
+  logic        readback_pending;
+  logic        readback_loaded;
+  logic        readback_done;
+  logic        readback_request_previous;
+  logic [7:0]  readback_index;
   logic        transfer_active;
   logic        access_phase;
   logic        first_access;
@@ -88,6 +95,18 @@ module apb_tb;
   logic             active_write;
   logic [31:0]      active_wdata;
   logic             command_checked;
+
+  // Held command and reset sweep records
+  logic [42:0]      held_command;
+  logic             request_clk_previous;
+  int               command_changes;
+  longint           core_cycle;
+  longint           hold_end_cycle;
+  longint           request_cut_cycle;
+  logic             request_previous;
+  logic [5:0]       hold_count_previous;
+  int               cut_reads_issued;
+  int               cut_reads_waiting;
 
   are_apb u_dut (
     .pclk                (pclk),
@@ -120,6 +139,7 @@ module apb_tb;
     .event_chunk_done    (event_chunk_done),
     .scale_read_request  (scale_read_request),
     .scale_read_index    (scale_read_index),
+    .scale_read_issued   (scale_read_issued),
     .scale_read_ack      (scale_read_ack),
     .scale_read_data     (scale_read_data),
     .irq                 (irq)
@@ -175,6 +195,8 @@ module apb_tb;
   always @(posedge clk) begin
     logic [6:0] events;
     logic [1:0] lost;
+    logic       core_reset_seen;
+    core_reset_seen = (core_rst_n !== 1'b1);
     #100;
     events = directed_events;
     lost = directed_lost_count;
@@ -207,22 +229,30 @@ module apb_tb;
     event_extra = events[5];
     event_chunk_done = events[6];
 
-    // Answer scale reads after a delay
-    scale_read_ack = 1'b0;
+    // Step the readback pipeline as the scale unit does
+    // The macro is busy for scale_delay cycles after the request rises, then the read is issued, pending, loaded
+    // and acknowledged in consecutive cycles.
+    readback_done = readback_request_previous && (readback_done || scale_read_ack) && !core_reset_seen;
+    scale_read_ack = readback_loaded && !core_reset_seen;
+    if (scale_read_ack) begin
+      scale_read_data = scale_of(readback_index);
+      scale_requests++;
+    end
+    readback_loaded = readback_pending && !core_reset_seen;
+    readback_pending = readback_issue && !core_reset_seen;
     if (!scale_read_request) begin
-      scale_answered = 1'b0;
       scale_wait = 0;
-    end else if (!scale_answered) begin
+    end else begin
       if (scale_wait == 0)
         scale_current_delay = scale_delay;
-      if (scale_wait >= scale_current_delay) begin
-        scale_read_ack = 1'b1;
-        scale_read_data = scale_of(scale_read_index);
-        scale_answered = 1'b1;
-        scale_requests++;
-      end
       scale_wait++;
     end
+    readback_issue = scale_read_request && scale_wait > scale_current_delay && !readback_pending && !readback_loaded &&
+                     !scale_read_ack && !readback_done;
+    if (readback_issue)
+      readback_index = scale_read_index;
+    scale_read_issued = readback_issue || readback_pending || readback_loaded;
+    readback_request_previous = scale_read_request;
   end
 
   // Check the core side and step the model at each falling clk edge
@@ -319,12 +349,58 @@ module apb_tb;
       check(scale_read_index === model_scale_index, "scale index changed during a read");
   end
 
+  // Count core cycles
+  always @(posedge clk)
+    core_cycle++;
+
+  // Command fields hold while the core may take them
+  // They cross to clk without synchronizers, so a change between two falling clk edges at which the synchronized
+  // request was high at the first one can be sampled by the core at the rising edge between them.
+  always @(negedge clk) begin
+    logic [42:0] command;
+    command = {u_dut.request_address, u_dut.request_write, u_dut.request_wdata};
+    if (request_clk_previous && command !== held_command) begin
+      command_changes++;
+      check(1'b0, $sformatf("command changed from address %h write %b data %h to %h %b %h with the core request high",
+                            held_command[42:33], held_command[32], held_command[31:0], command[42:33], command[32],
+                            command[31:0]));
+    end
+    held_command = command;
+    request_clk_previous = (u_dut.request_clk === 1'b1);
+  end
+
+  // Record the end of the answer hold and a request cut by presetn
+  always @(negedge clk) begin
+    if (hold_count_previous == 6'd1 && u_dut.hold_count == 6'd0)
+      hold_end_cycle = core_cycle;
+    if (request_previous === 1'b1 && u_dut.request === 1'b0 && u_dut.apb_rst_n === 1'b0)
+      request_cut_cycle = core_cycle;
+    hold_count_previous = u_dut.hold_count;
+    request_previous = u_dut.request;
+  end
+
+  // Sort scale reads cut by presetn into issued and waiting ones
+  always @(negedge clk) begin
+    if (u_dut.state == u_dut.SCALE_WAIT && u_dut.request_clk === 1'b0 && scale_read_ack !== 1'b1) begin
+      if (scale_read_issued)
+        cut_reads_issued++;
+      else
+        cut_reads_waiting++;
+    end
+  end
+
   // One APB transfer with its checks
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output int cycles);
-    int start_executions;
     @(posedge pclk);
     #1000;
+    apb_transfer_now(write, address, data, read_data, error, cycles);
+  endtask
+
+  // Transfer whose setup phase is the current pclk cycle
+  task automatic apb_transfer_now(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                  output logic [31:0] read_data, output logic error, output int cycles);
+    int start_executions;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -495,6 +571,14 @@ module apb_tb;
     int cycles;
     logic [11:0] unmapped [5];
     logic [7:0] scale_indexes [5];
+    int hold_offset_hits [17];
+    int writes_applied;
+    int sweep_points;
+    int clk_period;
+    int first_reset_edge;
+    int last_reset_edge;
+    int shifts;
+    int normal_cycles;
     unmapped = '{12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
     scale_indexes = '{8'd0, 8'd1, 8'd127, 8'd128, 8'd255};
 
@@ -510,7 +594,18 @@ module apb_tb;
     execute_lost_count = 2'd0;
     scale_delay = 3;
     scale_wait = 0;
-    scale_answered = 1'b0;
+    scale_read_issued = 1'b0;
+    readback_issue = 1'b0;
+    readback_pending = 1'b0;
+    readback_loaded = 1'b0;
+    readback_done = 1'b0;
+    readback_request_previous = 1'b0;
+    readback_index = '0;
+    command_changes = 0;
+    core_cycle = 0;
+    request_clk_previous = 1'b0;
+    cut_reads_issued = 0;
+    cut_reads_waiting = 0;
     scale_requests = 0;
     transfer_active = 1'b0;
     first_access = 1'b0;
@@ -787,6 +882,136 @@ module apb_tb;
       scale_delay = 2;
       check_clean_after($sformatf("APB reset at offset %0d", offset));
     end
+
+    // Core reset, then APB reset around the end of the answer hold
+    // The core reset, held from the setup phase, moves the end of the hold in clk steps and the APB reset moves the
+    // cut in pclk steps, so the cut lands on every clk cycle from 6 before to 6 after the end of the hold. The APB
+    // reset starts 2 ns after its edge to stay clear of the access phase that the master drives 1 ns after an edge.
+    $display("core reset, then APB reset around the end of the answer hold");
+    clk_period = CLK_HALF * 2;
+    if ($value$plusargs("clk_half_ps=%d", clk_period))
+      clk_period = clk_period * 2;
+
+    // Pick the APB reset edges whose cut, three pclk edges later, can fall within 6 clk cycles of the hold end
+    first_reset_edge = ((ANSWER_HOLD_CYCLES - 6) * clk_period + 2 * PCLK_HALF - 1) / (2 * PCLK_HALF) - 4;
+    if (first_reset_edge < 0)
+      first_reset_edge = 0;
+    last_reset_edge = ((ANSWER_HOLD_CYCLES + 6) * clk_period) / (2 * PCLK_HALF) - 3;
+    shifts = 2 * ((2 * PCLK_HALF + clk_period - 1) / clk_period);
+
+    for (int index = 0; index < 17; index++)
+      hold_offset_hits[index] = 0;
+    writes_applied = 0;
+    sweep_points = 0;
+    for (int reset_edge = first_reset_edge; reset_edge <= last_reset_edge; reset_edge++) begin
+      for (int shift = 0; shift < shifts; shift++) begin
+        int start_executions;
+        int changes_before;
+        int offset;
+        logic [31:0] value;
+        logic core_released;
+        changes_before = command_changes;
+        start_executions = executions;
+        hold_end_cycle = -1;
+        request_cut_cycle = -1;
+        core_released = 1'b0;
+        fork
+          loose_transfer(1'b1, ADDRESS_SCALE_INDEX, 32'd3);
+          begin
+            @(posedge pclk);
+            core_reset(4 + shift);
+            core_released = 1'b1;
+            check(executions == start_executions, "core took the write before the core reset");
+            pulse_events(7'h7F, 2'd1);
+          end
+          begin
+            wait (core_released);
+            repeat (reset_edge + 1) @(posedge pclk);
+            #2000;
+            presetn = 1'b0;
+            psel = 1'b0;
+            penable = 1'b0;
+            abandoned = 1'b1;
+            repeat (4) @(posedge pclk);
+            #2000;
+            presetn = 1'b1;
+          end
+        join
+        repeat (ANSWER_HOLD_CYCLES + 8) @(negedge clk);
+        check(hold_end_cycle >= 0, "end of the answer hold not seen");
+        offset = request_cut_cycle >= 0 ? int'(request_cut_cycle - hold_end_cycle) : 99;
+        if (offset >= -8 && offset <= 8)
+          hold_offset_hits[offset + 8]++;
+
+        // Check the cut write and every other register
+        apb_read(ADDRESS_SCALE_INDEX, value, error);
+        check(value === 32'd0 || value === 32'd3, $sformatf("SCALE_INDEX %h after a cut write of 3", value));
+        if (value === 32'd3)
+          writes_applied++;
+        read_expect(ADDRESS_PEERS, 32'd8, 1'b0);
+        read_expect(ADDRESS_IRQ_ENABLE, 32'd0, 1'b0);
+        read_expect(ADDRESS_IRQ_STATUS, 32'h3F, 1'b0);
+        for (int index = 0; index < 7; index++)
+          read_expect(ADDRESS_COUNTER_FIRST + 12'(4 * index), 32'd1, 1'b0);
+        write_expect(ADDRESS_IRQ_STATUS, 32'h7F, 1'b0);
+        sweep_points++;
+        if (request_cut_cycle >= 0)
+          $display("  reset edge %0d shift %0d: request cut %0d clk cycles after the hold, write %s, %0d field changes",
+                   reset_edge, shift, offset, value === 32'd3 ? "applied" : "dropped",
+                   command_changes - changes_before);
+        else
+          $display("  reset edge %0d shift %0d: write completed before the APB reset", reset_edge, shift);
+      end
+    end
+    for (int offset = -3; offset <= 3; offset++)
+      check(hold_offset_hits[offset + 8] > 0, $sformatf("no cut %0d clk cycles after the hold", offset));
+    $display("  %0d of %0d cut writes applied, %0d field changes in all", writes_applied, sweep_points,
+             command_changes);
+    check_clean_after("APB reset around the end of the answer hold");
+
+    // APB reset of a SCALE_VALUE read waiting for a busy scale macro
+    // The macro stays busy for 1,000 clk cycles, so a next transfer that waits for it shows in its length.
+    $display("APB reset of a SCALE_VALUE read waiting for the scale macro");
+    scale_delay = 2;
+    apb_transfer(1'b0, ADDRESS_ID, 32'd0, read_data, error, normal_cycles);
+    $display("  ID read without a reset takes %0d pclk cycles", normal_cycles);
+    for (int delay = 2; delay <= 7; delay++) begin
+      scale_delay = 1000;
+      fork
+        loose_transfer(1'b0, ADDRESS_SCALE_VALUE, 32'd0);
+        begin
+          @(posedge pclk);
+          repeat (delay - 1) @(posedge pclk);
+          apb_reset(4);
+          apb_transfer_now(1'b0, ADDRESS_ID, 32'd0, read_data, error, cycles);
+          $display("  cut after %0d pclk cycles: ID read in the first cycle after presetn took %0d pclk cycles",
+                   delay, cycles);
+          check(read_data === ID_VALUE && !error, "ID read after the cut read");
+          check(cycles <= normal_cycles + 3, "transfer after a cut SCALE_VALUE read waited for the scale macro");
+        end
+      join
+      scale_delay = 2;
+      check_clean_after($sformatf("cut SCALE_VALUE read at %0d pclk cycles", delay));
+    end
+
+    // APB reset at each step of a scale readback
+    $display("APB reset at each step of a scale readback");
+    cut_reads_issued = 0;
+    cut_reads_waiting = 0;
+    for (int delay = 0; delay <= 8 * PCLK_HALF / clk_period + 6; delay++) begin
+      scale_delay = delay;
+      fork
+        loose_transfer(1'b0, ADDRESS_SCALE_VALUE, 32'd0);
+        begin
+          wait (scale_read_request === 1'b1);
+          apb_reset(4);
+        end
+      join
+      scale_delay = 2;
+      check_clean_after($sformatf("APB reset with the readback %0d cycles away", delay));
+    end
+    $display("  %0d cut reads already issued, %0d still waiting", cut_reads_issued, cut_reads_waiting);
+    check(cut_reads_issued > 0 && cut_reads_waiting > 0, "reset sweep missed an issued or a waiting scale read");
 
     // Both resets together
     $display("both resets together during a transfer");

@@ -3,7 +3,7 @@
 # Arguments, if any, are folders searched for modules before rtl/.
 set -e
 cd "$(dirname "$0")/../.."
-out=build/top_rtl
+out=${OUT:-build/top_rtl}
 mkdir -p "$out"
 
 search=""

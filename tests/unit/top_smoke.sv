@@ -3,6 +3,8 @@ module top_smoke;
 
   localparam int RETURN_DELAY_SHORT = 40;
   localparam int RETURN_DELAY_LONG = 800;
+  localparam int APB_TIMEOUT = 20000;
+  localparam int BIST_EXTRA_CYCLES = 3000;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -40,6 +42,8 @@ module top_smoke;
   logic         pwr_iso_req = 1'b0;
   logic         pwr_iso_ack;
   logic [6:0]   scan_out;
+  logic         mbist_en = 1'b0;
+  logic [2:0]   mbist_algo = 3'd0;
   logic         mbist_done;
   logic         mbist_fail;
 
@@ -51,7 +55,7 @@ module top_smoke;
     .pclk, .presetn, .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr,
     .pwr_iso_req, .pwr_iso_ack,
     .test_mode (1'b0), .scan_en (1'b0), .scan_in (7'd0), .scan_out,
-    .mbist_en (1'b0), .mbist_algo (3'd0), .mbist_done, .mbist_fail
+    .mbist_en, .mbist_algo, .mbist_done, .mbist_fail
   );
 
   // clocks: 1.176 ns core, 10 ns APB
@@ -211,6 +215,83 @@ module top_smoke;
     psel = 1'b0;
     penable = 1'b0;
     step();
+  endtask
+
+  // APB transfer from the current pclk cycle, counting its access cycles
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output int cycles);
+    psel = 1'b1;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    #100ps;
+    penable = 1'b1;
+    cycles = 1;
+    @(negedge pclk);
+    while (!pready && cycles < APB_TIMEOUT) begin
+      @(negedge pclk);
+      cycles = cycles + 1;
+    end
+    if (!pready) begin
+      $display("FAIL [%0d] transfer to 0x%03h never completed", cycle, address);
+      errors = errors + 1;
+    end
+    value = prdata;
+    @(posedge pclk);
+    #100ps;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // Cut a read with presetn a number of pclk cycles after its setup
+  task automatic apb_cut(input logic [11:0] address, input int delay);
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = address;
+    @(posedge pclk);
+    #100ps;
+    penable = 1'b1;
+    repeat (delay - 1) begin
+      @(negedge pclk);
+      if (pready) begin
+        $display("FAIL [%0d] read of 0x%03h completed before the cut", cycle, address);
+        errors = errors + 1;
+      end
+      @(posedge pclk);
+      #100ps;
+    end
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (4) @(posedge pclk);
+    #100ps;
+    presetn = 1'b1;
+  endtask
+
+  // Core reset alone, then wait for the lanes and the clearing
+  task automatic restart_core();
+    int unsigned limit;
+    step();
+    rst_n = 1'b0;
+    repeat (4) step();
+    rst_n = 1'b1;
+    limit = cycle + 5000;
+    while ((!in_ready || !dut.clear_done) && cycle < limit) step();
+    if (!in_ready || !dut.clear_done) begin
+      $display("FAIL [%0d] no power-up or clearing after rst_n", cycle);
+      errors = errors + 1;
+    end
+  endtask
+
+  task automatic check_flag(input string name, input logic condition);
+    if (!condition) begin
+      $display("FAIL %s", name);
+      errors = errors + 1;
+    end else begin
+      $display("ok   %s", name);
+    end
   endtask
 
   task automatic check_scale(input string name, input logic [7:0] tensor, input logic [31:0] expected);
@@ -380,6 +461,93 @@ module top_smoke;
     check_value("case 4 words", int'(words_seen), int'(expected_words));
     check_code("case 4 16.0 at scale 4, beat 0", 8'd30, 13'd0, 7'd0, 0, 8'h78);
     check_code("case 4 16.0 at scale 4, beat 127", 8'd30, 13'd0, 7'd127, 31, 8'h78);
+
+    // presetn during a SCALE_VALUE read that waits for BIST
+    $display("case 5: presetn cuts a SCALE_VALUE read waiting for BIST");
+    for (int delay = 2; delay <= 7; delay++) begin
+      logic [31:0] value;
+      int cycles;
+      logic bist_over;
+      restart_core();
+      apb_read(12'h008, value);
+      check_flag($sformatf("case 5 cut at %0d: lanes powered and not busy before BIST", delay),
+                 value[5] && !value[1]);
+      mbist_algo = 3'(delay);
+      mbist_en = 1'b1;
+      bist_over = 1'b0;
+      repeat (10) step();
+      fork
+        begin
+          int unsigned limit;
+          limit = cycle + 100000;
+          while (!mbist_done && cycle < limit) step();
+          check_flag($sformatf("case 5 cut at %0d: memory BIST algorithm %0d done at cycle %0d", delay, mbist_algo,
+                               cycle), mbist_done && !mbist_fail);
+          repeat (BIST_EXTRA_CYCLES) step();
+          mbist_en = 1'b0;
+          bist_over = 1'b1;
+        end
+        begin
+          @(posedge pclk);
+          #100ps;
+          apb_cut(12'h038, delay);
+          apb_access(1'b0, 12'h000, 32'd0, value, cycles);
+          $display("[%0d] ID read in the first pclk cycle after presetn: 0x%08h, %0d access cycles", cycle, value,
+                   cycles);
+          check_value($sformatf("case 5 cut at %0d: ID", delay), int'(value), 32'h41524501);
+          check_flag($sformatf("case 5 cut at %0d: ID read completes while mbist_en is high", delay), !bist_over);
+          while (!mbist_done && !bist_over) step();
+          if (bist_over) begin
+            $display("FAIL case 5 cut at %0d: mbist_en fell before the MBIST read could start", delay);
+            errors = errors + 1;
+          end else begin
+            @(posedge pclk);
+            #100ps;
+            apb_access(1'b0, 12'h030, 32'd0, value, cycles);
+            $display("[%0d] MBIST read: 0x%08h, %0d access cycles", cycle, value, cycles);
+            check_value($sformatf("case 5 cut at %0d: MBIST done without fail", delay), int'(value[1:0]), 1);
+            check_flag($sformatf("case 5 cut at %0d: MBIST read completes while mbist_en is high", delay), !bist_over);
+          end
+        end
+      join
+    end
+
+    // presetn during a SCALE_VALUE read that waits for the clearing after rst_n
+    $display("case 6: presetn cuts a SCALE_VALUE read waiting for the clearing");
+    for (int delay = 6; delay <= 12; delay += 2) begin
+      logic [31:0] value;
+      int normal_cycles;
+      int cycles;
+      logic clearing_at_cut;
+      restart_core();
+      @(posedge pclk);
+      #100ps;
+      apb_access(1'b1, 12'h034, 32'd7, value, normal_cycles);
+      step();
+      rst_n = 1'b0;
+      repeat (4) step();
+      rst_n = 1'b1;
+      @(posedge pclk);
+      #100ps;
+      fork
+        apb_cut(12'h038, delay);
+        begin
+          wait (!presetn);
+          clearing_at_cut = dut.u_apb.scale_read_request && !dut.clear_done;
+        end
+      join
+      apb_access(1'b1, 12'h034, 32'd9, value, cycles);
+      $display("[%0d] SCALE_INDEX write in the first pclk cycle after presetn: %0d access cycles, %0d without a reset",
+               cycle, cycles, normal_cycles);
+      check_flag($sformatf("case 6 cut at %0d: the read waited for the clearing at the cut", delay), clearing_at_cut);
+      check_flag($sformatf("case 6 cut at %0d: write does not wait for the clearing", delay),
+                 cycles <= normal_cycles + 3);
+      while (!dut.clear_done) step();
+      apb_read(12'h034, value);
+      check_value($sformatf("case 6 cut at %0d: SCALE_INDEX", delay), int'(value), 9);
+      apb_read(12'h038, value);
+      check_value($sformatf("case 6 cut at %0d: SCALE_VALUE after the clearing", delay), int'(value), 0);
+    end
 
     $display("latency: %0d returns measured, largest %0d cycles from amax_rx acceptance to the first word",
              latency_count, latency_max);
