@@ -236,7 +236,7 @@ Stream protocol
 The rules are the same for ``in``, ``out``, ``amax_tx`` and ``amax_rx``.
 
 * A transfer takes place at a rising edge of ``clk`` at which ``valid`` and ``ready`` are both high.
-* Once ``valid`` is high, the sender keeps it high and keeps the data unchanged until the transfer. The engine keeps this rule on ``out`` and ``amax_tx``, and only ``rst_n`` withdraws an offer. The fabric must keep it on ``in`` and ``amax_rx``.
+* Once ``valid`` is high, the sender keeps it high and keeps the data unchanged until the transfer. The engine keeps this rule on ``out`` and ``amax_tx``, and only ``rst_n`` withdraws an offer. The fabric must keep it on ``in`` and ``amax_rx``. During ``rst_n`` the fabric may withdraw its offers on ``in`` and ``amax_rx``. A beat that it keeps offering opens a chunk, which it must then complete.
 * The engine never makes ``out_valid`` or ``amax_tx_valid`` depend on the ready input of the same port.
 * ``in_ready`` and ``amax_rx_ready`` come from flops and do not depend on ``in_valid`` or ``amax_rx_valid``.
 * ``out_ready`` and ``amax_tx_ready`` may change in any cycle. The engine uses them without a register, so a ready that stays high takes one word in every cycle and never a word twice.
@@ -259,14 +259,18 @@ Fixed latencies
      - earliest decision of the next contribution to the same set and beat
      - 6
      - the later one is not the beat's first contribution
-   * - ``rst_n`` released inside the core
-     - ``STATUS.READY`` and ``amax_rx_ready`` may rise
-     - 256 and more
+   * - first ``clk`` edge that samples ``rst_n`` high
+     - ``STATUS.READY`` and ``amax_rx_ready`` rise
+     - 257 and 258
      - one history and scale row cleared per cycle
    * - lane clock gates open at power-up
      - lane reset released
      - 16
      - lane clock running
+   * - third ``clk`` edge that samples ``pwr_iso_req`` low
+     - ``pwr_iso_ack`` low
+     - 19
+     - lanes isolated
 
 The lane constants are counted at the lane ports: ``LANE_RMW_SPACING`` = 6, ``LANE_LMAX_LATENCY`` = 10 and ``LANE_DRAIN_LATENCY`` = 5.
 
@@ -496,12 +500,12 @@ Every register lives in the core clock domain behind the APB bridge, so ``rst_n`
      - 1, until the power-up sequence ends
    * - 1
      - ``BUSY``
-     - a set is not FREE, or a request is queued
+     - a set is not FREE or being allocated, or a request is queued or offered on ``amax_tx``
      - 0
    * - 2
      - ``READY``
      - the history and scale clearing after ``rst_n`` has finished
-     - 0, then 1 after 256 cycles
+     - 0, then 1 once the clearing ends
    * - 3
      - ``MBIST_DONE``
      - ``mbist_done``
@@ -541,7 +545,7 @@ Every register lives in the core clock domain behind the APB bridge, so ``rst_n`
      - each increment of ``CNT_EXTRA``
    * - 6
      - ``MBIST_FAIL``
-     - every cycle in which ``mbist_fail`` is high
+     - ``mbist_fail`` rising
 
 A flag is set by its event even when the counter has saturated.
 ``irq`` is the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, from a flop.
@@ -555,9 +559,9 @@ The read goes through the scale macro.
 Access rules
 ~~~~~~~~~~~~
 
-* Every transfer has at least one wait state (``pready`` low in the first access cycle).
+* Every transfer has at least one wait state (``pready`` low in the first access cycle). At the rated clocks a transfer ends within 6 ``pclk`` cycles unless a reset, the core's wait after ``rst_n`` or a waiting ``SCALE_VALUE`` read delays it.
 * ``pslverr`` is high only with ``pready``.
-* A transfer that meets a core reset completes 32 ``clk`` cycles after the reset ends. The core side waits that long before it answers, so that a read overlapping the reset returns either the value from before it or the value from after it, never a mix.
+* A transfer that meets a core reset completes within 5 ``pclk`` cycles after the core's 32-cycle wait that follows the reset (a ``SCALE_VALUE`` read after the clearing as well). The core side waits that long before it answers, so that a read overlapping the reset returns either the value from before it or the value from after it, never a mix.
 * An unlisted address reads 0 and answers ``pslverr`` = 1, and a write to it is ignored.
 * A write to an RO or RC register is ignored and answers ``pslverr`` = 0. It does not clear a counter.
 * Bits outside the fields read 0, and writes to them are ignored.
@@ -619,6 +623,8 @@ An offer needs a free entry in the four-entry request queue, and it waits while 
 The engine takes one return at a time.
 ``amax_rx_ready`` is high only when the history pipeline is idle, no set is draining, the clearing after ``rst_n`` has finished, the core is out of reset and ``mbist_en`` is low.
 A return that drains a chunk therefore holds ``amax_rx_ready`` low until that chunk's last drain command.
+An orphan does not enter the history pipeline.
+With the engine idle, ``amax_rx_ready`` is high in every other cycle, so a return may wait one cycle.
 
 Each accepted return pops the queue head and has one of these outcomes.
 
@@ -678,9 +684,10 @@ Every APB access is performed in one core cycle, and these rules apply in that c
 BIST against functional access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Raise ``mbist_en`` only with the lanes powered and the engine idle (``STATUS.BUSY`` = 0, no egress word pending).
+Raise ``mbist_en`` only with the lanes powered and ``STATUS.BUSY`` = 0.
+Words already in the egress FIFO may still wait, and they are delivered during BIST.
 While the synchronized ``mbist_en`` is high, ``in_ready`` and ``amax_rx_ready`` are low, no lane command is issued and the BIST engines own every macro.
-A word already in the egress FIFO and a request already offered on ``amax_tx`` are still delivered.
+The two ready outputs are low from the fourth ``clk`` edge that samples ``mbist_en`` high.
 Sums, history and scales that BIST overwrites are lost, and nothing else is defined until ``rst_n``, which you must apply after BIST and before functional use.
 The APB registers stay accessible.
 A ``SCALE_VALUE`` read waits until ``mbist_en`` is low and then returns whatever BIST left in the macro.
@@ -705,16 +712,16 @@ The clamps close in the next cycle, the lane clock gates in the cycle after, and
    * - a set not FREE (ACCUM, COMPLETE or DRAIN)
      - goes FREE and counts once in ``CNT_LOST``, and ``IRQ_STATUS.LOST`` is set if at least one set counted
    * - a chunk being drained
-     - words already in the egress FIFO or the port register are delivered. Drain commands still in the relays or the lanes die with the clamps, and their tags are discarded, so the words on ``out`` are beats 0 to n of that chunk in order, and the rest never come. The chunk counts in ``CNT_LOST`` and not in ``CNT_CHUNKS``. The credits of the discarded commands come back with the reload at power-up.
+     - a word is delivered if its drain decision came at least 8 cycles before the power-down cycle. Later drain commands die with the clamps, and their tags are discarded, so the words on ``out`` are beats 0 to n of that chunk in order, and the rest never come. A chunk whose last drain command has not been issued counts in ``CNT_LOST`` and not in ``CNT_CHUNKS``. One whose last drain command was issued counts in ``CNT_CHUNKS`` even if its last words never come. The credits of the discarded commands come back with the reload at power-up.
    * - requests in the queue
      - marked lost
    * - a request being offered on ``amax_tx``
      - stays offered until the fabric takes it, and is pushed as lost
    * - a gather in progress (chunk complete, not yet offered)
      - cancelled, and nothing is offered
-   * - a return accepted before the power-down cycle (in the history pipeline)
+   * - a return accepted two or more cycles before the power-down cycle (in the history pipeline)
      - finishes its history and scale update by class, and drains nothing
-   * - a return accepted from the power-down cycle on
+   * - a return accepted from the cycle before the power-down cycle on
      - pops a lost request and updates the history only, or is a mismatch or an orphan as above
    * - words in the egress FIFO and port register
      - delivered, with the lanes on or off
@@ -730,6 +737,7 @@ A word that moves in the reload cycle still counts as held in the reload, and it
 Every entry is therefore counted exactly once, the queue never overflows, and a ready egress runs at full rate after power-up.
 
 Each power sequence runs to its end.
+A pulse of ``pwr_iso_req`` that one ``clk`` edge samples high still runs the full power-down, then the power-up.
 If ``pwr_iso_req`` falls before ``pwr_iso_ack`` has risen, the power-down finishes, ``pwr_iso_ack`` rises, and then the power-up runs.
 If ``pwr_iso_req`` rises during the power-up, the power-up finishes and then the power-down runs.
 
@@ -749,7 +757,7 @@ Resets
      - the APB side of the bridge, which holds a transfer until the core leaves reset
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - the APB slave and the ``pclk`` side of the bridge
+     - the APB slave and the ``pclk`` side of the bridge, except the command it holds for the core
      - every core register and all traffic
    * - lane reset (internal)
      - 16 ``clk`` cycles with the lane clock running
@@ -763,6 +771,9 @@ What each reset does alone:
 * The lane reset alone is asserted only by the power-down sequence and by ``rst_n``, and held until the power-up sequence releases it. Its effect at the top ports is the power-down outcome above.
 
 No port accepts a transfer while the logic behind it is in reset.
+Each reset passes a two-flop synchronizer, so a "During" column holds only from its reset's synchronized assertion.
+A transfer that the core answered just before ``rst_n`` acted still completes with its earlier outcome, up to 4 ``clk`` and 4 ``pclk`` cycles after ``rst_n`` falls.
+One may also complete in the first 3 ``pclk`` edges of ``presetn``.
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +788,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - unaffected
    * - ``amax_rx_ready``
      - 0
-     - 0 until the clearing ends (256 cycles and more)
+     - 0 until the clearing ends
      - unaffected
    * - ``out_valid``, ``amax_tx_valid``
      - 0
@@ -804,7 +815,7 @@ An APB transfer that meets ``rst_n`` waits until the core has left reset and the
 A ``rst_n`` that begins during an APB transfer, or within four ``pclk`` cycles after it completed, leaves the order free.
 The transfer either took effect after the reset or was undone by it.
 A read in that window returns the value before or after the reset.
-``rst_n`` and ``presetn`` together return everything to its reset state.
+``rst_n`` and ``presetn`` together return every register and port to its reset state.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

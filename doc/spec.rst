@@ -635,8 +635,8 @@ It begins in the power-down cycle, which starts at the third ``clk`` edge that s
 #. No new lane command is issued.
 #. Every set goes FREE, and each set that was not FREE counts once in ``CNT_LOST``.
 #. Every queued request is marked lost, and so is a request being offered on ``amax_tx``, which still completes its handshake and is pushed as lost. A gather in progress is cancelled and offers nothing.
-#. A return already in the history pipeline finishes its history and scale update and drains nothing.
-#. Drain tags still in flight are discarded, since the clamps close before their words could leave the lanes.
+#. A return compared with the queue head before the power-down cycle finishes its history and scale update and drains nothing.
+#. Drain tags still in flight are discarded. The word that leaves the lanes in the power-down cycle loses its tag and is dropped, and the clamps stop every later word.
 #. In the three following cycles the isolation register is set (clamps on), the lane clock gates close, and the lane reset is asserted.
 #. ``pwr_iso_ack`` rises with the lane reset. Only then may the manager turn the rail off.
 
@@ -752,7 +752,7 @@ Each operation takes one cycle, and a read compares its data one cycle later.
 
 Table 1 prints the last element of March SS as a repeat of the fourth.
 The engine ends March SS with ⇕(r0), as the algorithm is published, so that the last writes are read back.
-The cycle counts leave out a few cycles of synchronizer and read pipeline.
+The cycle counts leave out up to 10 cycles of synchronizer and read pipeline.
 
 One ``are_mbist`` engine in each lane tests its eight macros in parallel, and one in the top tests the five top macros, with the 32-bit scale macro's upper bits masked.
 The top's macros are single-port, so ``are_scale`` muxes the engine onto their one port.
@@ -829,7 +829,7 @@ The engine's results and throughput hold only if the fabric and the power manage
 * Send exactly ``PEERS`` contributions for every beat, and pad the final chunk of a tensor to 128 beats.
 * For full rate, place successive contributions to one beat at least six beats apart in the ingress order.
 * Return the global amax values in the order of the requests, each within 800 cycles of the acceptance of its request, whether or not the engine accepts further ingress.
-* After a power-down, resend from its first contribution every chunk that was started and did not complete on egress, and send no leftover contributions.
+* After a power-down, resend from its first contribution every chunk that was started and did not complete on egress, and send no leftover contributions. A beat still offered on ``in`` when a power-down begins is taken after power-up. It is the first contribution of its chunk's resend and is not sent again.
 * On ``rst_n``, cancel every outstanding amax request of this engine before ingress restarts.
-* Keep ``valid`` high and the data unchanged on ``in`` and ``amax_rx`` until the transfer.
+* Keep ``valid`` high and the data unchanged on ``in`` and ``amax_rx`` until the transfer, except during ``rst_n``.
 * Turn the lane rail off only while ``pwr_iso_ack`` is high, and lower ``pwr_iso_req`` only once the rail is back on and settled.
