@@ -81,3 +81,7 @@ are_top_eco_pass2,2026-12-26,are_top,6_eco second ECO pass extracted after repai
 e2_probe,2026-12-26,are_top,sign-off --only clocks slack electrical ir lvs routing on are_top_eco_pass2 (no sign-off; the rows of top_gc2; port skew 47.7 ps; IR VDD 1.76% VDD_LANE 1.93% VSS 1.67%; 81 slew misses; 1 short),16.2,0.0,15.0,,2 routing markers,,,3fe7ce3
 are_top_eco_pass2e,2026-12-26,are_top,second ECO pass with a V6 obstruction along u_lane1's west edge (runs/are_top_eco_pass2e.diff; not kept: the short moved past it),19.6,0.0,15.0 (FF; flow constraints),,2 (after iteration 20),,,3fe7ce3
 top_p2,2026-12-26,are_top,sign-off of are_top_eco_pass2 (SIGNOFF OPEN 26 passed; open: routing lvs electrical; recorded; port skew 47.7 ps; IR 1.93%),16.2,0.0,15.0,,0 DRC markers; 2 routing markers,7882.9,,3fe7ce3
+are_lane_apb,2026-12-26,are_lane,make lane-views from an empty build folder on the RTL of b6d39d5 (lane RTL unchanged) and its sign-off (SIGNOFF PASS 28 passed; every recorded figure within 2%),178.7,0.0,14.9,,0 DRC markers; 0 routing markers,3016.7,22622,b6d39d5
+are_top_apb,2026-12-26,are_top,make top-final TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=2 from an empty build folder (routing stage 2 markers with 1 short at u_lane1's west edge; ECO pass 1 -82.1 ps and 30 slew misses; pass 2 extracted after repair and routing of 63 nets; 22 slew misses),-47.1,-93.8,15.0 (FF; flow constraints),,1 (M2 spacing at the west history macro),,,b6d39d5
+rows_apb,2026-12-26,are_top,sign-off --only slack electrical clocks lvs routing on are_top_apb to write the pending rows (no sign-off; LVS clean; clocks PASS; 22 slew misses; 1 M2 spacing marker),-47.1,-93.8,15.0,,1 routing marker,,,b6d39d5
+top_apb,2026-12-26,are_top,sign-off of are_top_apb (SIGNOFF OPEN 26 passed; open: routing slack electrical; recorded; DRC and LVS clean; port skew 48.4 ps; IR 1.93%; 22 slew misses),-47.1,-93.8,15.0,,0 DRC markers; 1 routing marker,7877.8,,b6d39d5

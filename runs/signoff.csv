@@ -17,16 +17,16 @@ are_lane,wire_length_um,125773
 are_top,bench_amax_latency_cycles,14
 are_top,bench_cycles,12222
 are_top,bench_elements_per_kcycle,32000
-are_top,cell_area_um2,7882.85
+are_top,cell_area_um2,7877.81
 are_top,core_area_um2,102946
 are_top,die_area_um2,104447
-are_top,excepted_endpoints,1342
+are_top,excepted_endpoints,1338
 are_top,exceptions,7
-are_top,hold_slack_ns,0.015004
+are_top,hold_slack_ns,0.015
 are_top,max_delays_ns,11.176
 are_top,period_ns,1.176
-are_top,power_mw,296.809
-are_top,setup_slack_ns,0.016194
-are_top,synth_cells,45645
-are_top,timed_endpoints,64204
-are_top,wire_length_um,534316
+are_top,power_mw,296.821
+are_top,setup_slack_ns,-0.047107
+are_top,synth_cells,45524
+are_top,timed_endpoints,64202
+are_top,wire_length_um,532636
