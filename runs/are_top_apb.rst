@@ -79,7 +79,7 @@ Each was run by its ``make`` target in the work tree on this build (logs outside
 
 - floorplan-check (lane, with its self-test), scan flush and its self-test, memory BIST on the netlists, the reset
   check and its self-test, and the four-state power-off run (RTL top with the lane netlists 1,050 s, final netlists
-  1,534 s): PASS;
+  1,534 s) and its self-test: PASS;
 - flat timing: FAIL, setup -47.1 ps at SS in func and mbist on 2 endpoints (hold +35.8 ps at SS, +1.1 ps at FF),
   the same endpoints as sign-off's; its self-test PASS;
 - check-targets and floorplan-check-top: FAIL on the free-area utilization only (standard cells 25.9% placed and
