@@ -47,18 +47,18 @@ test:
 	scripts/ci_test.sh
 
 # Full sign-off from a clean checkout
-# The lane is built to GDS and its views, which the top's stages then read, and the top to GDS; both ECO stages run on
+# The lane is built to GDS and its views, which the top's stages then read, and the top to GDS; the ECO stages run on
 # the way. Both sign-off runs and every own check run even after a failure, and the target fails at the end if any did.
 SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top flat-timing flat-timing-selftest check-targets \
   check-targets-selftest check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
   check-xreset check-xreset-selftest
-# The top is built with 20 iterations of detailed routing and the ECO stage with its repair, the settings of run
-# are_top_gc_eco, and then a second ECO pass on the first pass's database (runs/are_top_eco_pass2.rst). On the
-# floorplan before commit b7a94ac the repair made setup worse (runs/are_top_eco.rst), and the recorded sign-offs of
-# that floorplan left it out.
+# The top is built with 20 iterations of detailed routing, the ECO stage with its repair, a second ECO pass on the
+# first pass's database, and a third pass that routes the detoured nets anew and puts the clamps at their lane pins
+# (runs/are_top_detour.rst). The top's sign-off runs with the third pass's configuration, which adds the check that
+# the pass kept what an ECO must keep.
 # The IR check's feed points are written from the bumps of the database just built (flow/top/sources.tcl), so a
 # change of the bumps reaches the check; git shows whether the committed copy was that build's.
-SIGNOFF_TOP_SETTINGS ?= TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=2
+SIGNOFF_TOP_SETTINGS ?= TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=3
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
@@ -66,7 +66,7 @@ signoff:
 	$(MAKE) top-sources TOP_LANE_VIEWS=$(LANE_VIEWS)
 	status=0; \
 	$(SIGNOFF) run signoff/are_lane.toml -j $(JOBS) --out build/signoff/are_lane || status=1; \
-	$(SIGNOFF) run signoff/are_top.toml -j $(JOBS) --out build/signoff/are_top || status=1; \
+	$(SIGNOFF) run signoff/are_top_eco.toml -j $(JOBS) --out build/signoff/are_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

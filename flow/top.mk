@@ -80,28 +80,35 @@ $(eval $(call top_digest,route_repair,$(TOP_ROUTE_ENV) $(TOP_OPENROAD),$(TOP_DIG
 $(eval $(call top_digest,route,$(TOP_ROUTE_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_OPENROAD), \
   $(TOP_DIGEST)/route_repair.sha256 $(TOP_COMMON) flow/common/corners.tcl flow/top/route_stage.tcl flow/top/cts.tcl \
   flow/top/route.tcl sdc/are_top.sdc))
-# ECO passes on the routed database, 1 or 2 (make's TOP_ECO_PASSES). With two, the first pass writes
-# 6_eco_pass1.odb, and the second, in a session of its own, repairs on its extraction and writes 6_eco.odb.
+# ECO passes on the routed database, 1 to 3 (make's TOP_ECO_PASSES). With two, the first pass writes
+# 6_eco_pass1.odb, and the second, in a session of its own, repairs on its extraction and writes 6_eco.odb. With
+# three, the second pass's database is kept as 6_eco_pass2.odb, and a third pass (flow/top/eco_detour_stage.tcl)
+# routes its detoured nets and the nets that its repair changes anew and writes 6_eco.odb.
 TOP_ECO_PASSES ?= 1
-ifeq ($(filter 1 2,$(TOP_ECO_PASSES)),)
-$(error TOP_ECO_PASSES is 1 or 2, not '$(TOP_ECO_PASSES)')
+ifeq ($(filter 1 2 3,$(TOP_ECO_PASSES)),)
+$(error TOP_ECO_PASSES is 1, 2 or 3, not '$(TOP_ECO_PASSES)')
 endif
-ifeq ($(TOP_ECO_PASSES)$(TOP_ECO_REPAIR),20)
-$(error a second ECO pass (TOP_ECO_PASSES=2) needs the repair (TOP_ECO_REPAIR=1))
+ifneq ($(filter 20 30,$(TOP_ECO_PASSES)$(TOP_ECO_REPAIR)),)
+$(error a second or third ECO pass (TOP_ECO_PASSES=$(TOP_ECO_PASSES)) needs the repair (TOP_ECO_REPAIR=1))
 endif
-TOP_ECO_FIRST := $(if $(filter 2,$(TOP_ECO_PASSES)),6_eco_pass1,6_eco)
-TOP_ECO_LAST_DIGEST := $(if $(filter 2,$(TOP_ECO_PASSES)),eco2,eco)
+TOP_ECO_FIRST := $(if $(filter 2 3,$(TOP_ECO_PASSES)),6_eco_pass1,6_eco)
+TOP_ECO_LAST_DIGEST := $(word $(TOP_ECO_PASSES),eco eco2 eco3)
 TOP_ECO_ENV = $(TOP_ROUTE_ENV) $(if $(TOP_ECO_REPAIR),ECO_REPAIR=$(TOP_ECO_REPAIR)) \
   $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 TOP_ECO_FILES := $(TOP_COMMON) flow/common/corners.tcl flow/top/eco_stage.tcl flow/top/cts.tcl flow/top/route.tcl \
   flow/top/eco.tcl sdc/are_top.sdc
+TOP_ECO3_FILES := $(TOP_COMMON) flow/common/corners.tcl flow/top/eco_detour_stage.tcl flow/top/cts.tcl \
+  flow/top/route.tcl flow/top/eco.tcl sdc/are_top.sdc
 TOP_ECO1_SETTINGS := ECO_INPUT=5_route ECO_STAGE=$(TOP_ECO_FIRST) ECO_MARKERS=5_route_drc.rpt
 TOP_ECO2_SETTINGS := ECO_INPUT=6_eco_pass1 ECO_STAGE=6_eco ECO_MARKERS=6_eco_pass1_drc.rpt ECO_EDGE_OBSTRUCTIONS=1 \
   ECO_CLOCK_DETOURS=1
+TOP_ECO3_SETTINGS := ECO_INPUT=6_eco_pass2 ECO_OUTPUT=6_eco ECO_STAGE=6_eco3 ECO_MARKERS=6_eco_drc.rpt ECO_CLAMPS=slew
 $(eval $(call top_digest,eco,$(TOP_ROUTE_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   $(TOP_ECO1_SETTINGS) $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/route.sha256 $(TOP_ECO_FILES)))
 $(eval $(call top_digest,eco2,$(TOP_ROUTE_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   $(TOP_ECO2_SETTINGS) $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/eco.sha256 $(TOP_ECO_FILES)))
+$(eval $(call top_digest,eco3,$(TOP_ROUTE_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  $(TOP_ECO3_SETTINGS) $(TOP_ROUTE_OPENROAD),$(TOP_DIGEST)/eco2.sha256 $(TOP_ECO3_FILES)))
 $(eval $(call top_digest,final,$(TOP_ROUTE_ENV) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIB_FILES) $(TOP_OPENROAD), \
   $(TOP_DIGEST)/$(TOP_ECO_LAST_DIGEST).sha256 $(TOP_COMMON) flow/common/final.tcl flow/top/eco.tcl \
   $(TOP_LANE_VIEWS)/are_lane_typical.lib))
@@ -217,7 +224,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_route_repair.odb $(TOP_DIGEST)/route.sh
 	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/top/route_stage.tcl
 
 # Repair on the extracted route, routing of the changed nets and those with markers, then fill (flow/top/eco_stage.tcl),
-# once or twice
+# once or twice, and then the pass on detoured routes (flow/top/eco_detour_stage.tcl) if TOP_ECO_PASSES is 3
 top-eco: $(TOP_BUILD)/6_eco.odb
 $(TOP_BUILD)/$(TOP_ECO_FIRST).odb: $(TOP_BUILD)/5_route.odb $(TOP_DIGEST)/eco.sha256
 	$(TOP_ECO_ENV) $(TOP_ECO1_SETTINGS) \
@@ -226,6 +233,16 @@ ifeq ($(TOP_ECO_PASSES),2)
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco_pass1.odb $(TOP_DIGEST)/eco2.sha256
 	$(TOP_ECO_ENV) $(TOP_ECO2_SETTINGS) \
 	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/top/eco_stage.tcl
+endif
+# The second pass runs with the same settings as when it is the last, and its database is then renamed
+ifeq ($(TOP_ECO_PASSES),3)
+$(TOP_BUILD)/6_eco_pass2.odb: $(TOP_BUILD)/6_eco_pass1.odb $(TOP_DIGEST)/eco2.sha256
+	$(TOP_ECO_ENV) $(TOP_ECO2_SETTINGS) \
+	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/top/eco_stage.tcl
+	mv $(TOP_BUILD)/6_eco.odb $@
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco_pass2.odb $(TOP_DIGEST)/eco3.sha256
+	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)) $(TOP_ECO3_SETTINGS) \
+	  $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_eco3.log flow/top/eco_detour_stage.tcl
 endif
 
 # Final database, DEF, netlist, parasitics and GDS
