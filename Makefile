@@ -53,8 +53,7 @@ SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top flat-timing flat-timing-se
   check-targets-selftest check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
   check-xreset check-xreset-selftest
 # The top is built with 20 iterations of detailed routing, the ECO stage with its repair, a second ECO pass on the
-# first pass's database, and a third pass that routes the detoured nets anew and puts the clamps at their lane pins
-# (runs/are_top_detour.rst). The top's sign-off runs with the third pass's configuration, which adds the check that
+# first pass's database, and a third pass that routes the routing stage's detoured nets anew (runs/are_top_detour.rst). The top's sign-off runs with the third pass's configuration, which adds the check that
 # the pass kept what an ECO must keep.
 # The IR check's feed points are written from the bumps of the database just built (flow/top/sources.tcl), so a
 # change of the bumps reaches the check; git shows whether the committed copy was that build's.

@@ -500,6 +500,62 @@ foreach inst [$block getInsts] {
 }
 judge keepouts/macros [expr {$intruders == 0}] "$intruders standard cells inside a macro's [format %.2f $row_halo] um keep-out"
 
+# Clamps at the lane pins
+# Every lane output passes an AND clamp of the always-on top, so the boundary holds only wire and the clamp
+# (Witherite-ARE interface, section Lane partition ports), and the plan puts each lane's clamps just outside its pins
+# (Witherite-ARE specification, section Floorplan and clocking). Each lane output that drives anything must drive
+# one cell, a clamp, on its data input A, within clamp_distance um of the pin, measured between the pin's middle and
+# the clamp's.
+if {$level eq "are_top"} {
+  set clamp_pattern {u_clamp[0-9]*.g_bit*.u_and}
+  set clamp_distance 15.0
+  set outputs 0
+  set unloaded 0
+  set not_clamped {}
+  set far {}
+  set worst 0.0
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "are_lane"} {
+      continue
+    }
+    foreach pin [$lane getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$pin getNet] getITerms] {
+        if {$iterm ne $pin} {
+          lappend loads $iterm
+        }
+      }
+      set loads [concat $loads [[$pin getNet] getBTerms]]
+      if {![llength $loads]} {
+        incr unloaded
+        continue
+      }
+      incr outputs
+      set load [lindex $loads 0]
+      set name "[$lane getName]/[[$pin getMTerm] getName]"
+      if {[llength $loads] != 1 || [catch {$load getInst} clamp] || ![string match $clamp_pattern [$clamp getName]] ||
+          [[$load getMTerm] getName] ne "A"} {
+        lappend not_clamped $name
+        continue
+      }
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set box [$clamp getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $dbu}]
+      set worst [expr {max($worst, $distance)}]
+      if {!$found || $distance > $clamp_distance} {
+        lappend far $name
+      }
+    }
+  }
+  judge isolation/clamp_only [expr {$outputs > 0 && [llength $not_clamped] == 0}] \
+    "[expr {$outputs - [llength $not_clamped]}] of $outputs lane outputs drive only their clamp's data input ($unloaded drive nothing) [lrange $not_clamped 0 3]"
+  judge isolation/clamp_distance [expr {$outputs > 0 && [llength $far] == 0}] \
+    "[llength $far] clamps farther than [format %.1f $clamp_distance] um from their pin, the farthest [format %.1f $worst] um [lrange $far 0 3]"
+}
+
 # SLVT share by count and by area
 set slvt 0
 set cells 0

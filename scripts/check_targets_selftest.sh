@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Targets check on damaged databases
-# Usage: check_targets_selftest.sh OUT_DIR LANE_ODB TOP_ODB
-# The top's copy need not be routed, so the check runs with CHECK_PLACED=1.
+# Usage: check_targets_selftest.sh OUT_DIR LANE_ODB TOP_ODB [TOP_FINAL_ODB]
+# The top's copy need not be routed, so the check runs with CHECK_PLACED=1. With the top's final database, the clamp
+# items are also checked on it, where they must pass, and on a copy with a buffer before one clamp and another clamp
+# moved away, where they must fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,6 +38,29 @@ for item in "are_lane routing/wires" "are_lane cells/slvt " "are_lane cells/slvt
   fi
 done
 grep ' FAIL ' "$out/check/summary.txt"
+
+# The clamp items on the top's final database and on its damaged copy
+final_odb=${4:-}
+if [ -n "$final_odb" ]; then
+  echo "selftest: damaging a copy of $final_odb"
+  CHECK_LEVEL=are_top_clamps CHECK_ODB=$final_odb CHECK_DAMAGED=$out/damaged_are_top_clamps.odb \
+    openroad -threads 4 -exit -no_splash scripts/damage_targets.tcl 2>&1 | grep '^damage:' || exit 1
+  for copy in final damaged; do
+    odb=$([ "$copy" = final ] && echo "$final_odb" || echo "$out/damaged_are_top_clamps.odb")
+    CHECK_LEVEL=are_top CHECK_ODB=$odb CHECK_SETTINGS="flow/top/settings.tcl flow/top/floorplan.tcl" CHECK_ROUTED=0 \
+      openroad -threads 4 -exit -no_splash scripts/check_floorplan.tcl > "$out/clamps_$copy.log" 2>&1
+    for item in isolation/clamp_only isolation/clamp_distance; do
+      expected=$([ "$copy" = final ] && echo pass || echo FAIL)
+      if grep -q "^check: $expected $item:" "$out/clamps_$copy.log"; then
+        echo "selftest: $item is $expected on the $copy database"
+      else
+        echo "selftest: $item is not $expected on the $copy database: $(grep "$item" "$out/clamps_$copy.log")"
+        missed=$((missed + 1))
+      fi
+    done
+  done
+fi
+
 if [ "$status" -eq 0 ] || [ "$missed" -ne 0 ]; then
   echo "selftest: FAIL (exit $status, $missed damages missed)"
   exit 1

@@ -49,6 +49,7 @@ check-targets-trial:
 	CHECK_LANE_ODB=$(CHECK_LANE_ODB) CHECK_TOP_ODB=$(TRIAL_TOP_ODB) CHECK_PLACED=1 \
 	  scripts/check_targets.sh $(CHECKS_BUILD)/targets_trial
 
-# Damaged copies of the lane's final and the top's placed databases, which must fail
+# Damaged copies of the lane's final and the top's placed databases, which must fail, and the clamp items on the
+# top's final database and a damaged copy of it
 check-targets-selftest:
-	scripts/check_targets_selftest.sh $(CHECKS_BUILD)/targets_selftest $(CHECK_LANE_ODB) $(TRIAL_TOP_ODB)
+	scripts/check_targets_selftest.sh $(CHECKS_BUILD)/targets_selftest $(CHECK_LANE_ODB) $(TRIAL_TOP_ODB) $(CHECK_TOP_ODB)

@@ -1,6 +1,8 @@
 # Deliberately damaged databases for the targets check's self-test
 # Lane: one signal wire on M7 and every cell that has an SLVT twin swapped to it.
 # Top: u_lane1 moved 10.8 um south, which widens its channel to u_lane0, and amax_tx_valid moved to the west edge.
+# Top's final database (CHECK_LEVEL=are_top_clamps): a buffer put between a lane output and its clamp, and another
+# lane output's clamp moved 40 um away from its pin.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -31,6 +33,40 @@ if {$::env(CHECK_LEVEL) eq "are_lane"} {
     }
   }
   puts "damage: swapped $swapped cells to SLVT"
+} elseif {$::env(CHECK_LEVEL) eq "are_top_clamps"} {
+  # The first two lane outputs of u_lane0 that drive a clamp
+  set lane [$block findInst u_lane0]
+  set clamped {}
+  foreach pin [$lane getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[string match {u_clamp*.u_and} [[$iterm getInst] getName]]} {
+          lappend clamped [list $pin $iterm]
+        }
+      }
+    }
+  }
+  if {[llength $clamped] < 2} {
+    error "damage: u_lane0 has [llength $clamped] outputs that drive a clamp"
+  }
+  # A buffer between the first and its clamp
+  lassign [lindex $clamped 0] pin data
+  set clamp [$data getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] damage_buffer]
+  set box [$clamp getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block damage_buffer_net]
+  $data disconnect
+  [$buffer findITerm A] connect [$pin getNet]
+  [$buffer findITerm Y] connect $net
+  $data connect $net
+  puts "damage: put a buffer between u_lane0/[[$pin getMTerm] getName] and [$clamp getName]"
+  # The second's clamp 40 um south
+  set clamp [[lindex $clamped 1 1] getInst]
+  set box [$clamp getBBox]
+  $clamp setLocation [$box xMin] [expr {[$box yMin] - 40000}]
+  puts "damage: moved [$clamp getName] 40 um south"
 } else {
   # Move u_lane1 south
   set lane [$block findInst u_lane1]

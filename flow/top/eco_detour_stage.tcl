@@ -14,13 +14,13 @@
 # came back at 98 to 200 um (net5580 at 149.9 um, lane_res_data[53] at 200.6 um; ad hoc run, 2026-12-26).
 #
 # The worst slew, 1.300 ns at u_clamp0.g_bit[125].u_and/A, was also a lane output routed far to its clamp, which the
-# plan puts just outside the lane's pins.
+# plan puts just outside the lane's pins; its net is one of the detoured ones.
 #
 # This stage therefore:
 # - finds every detoured signal net: one of at most four pins whose routed length exceeds one and a half times its
 #   pins' half perimeter by more than 20 um. A rectilinear Steiner tree of two or three pins is as long as that half
 #   perimeter, and one of four pins at a square's corners one and a half times, so such a length is the router's;
-# - moves every lane output's clamp to its pin and takes out the buffers between them (below);
+# - with ECO_CLAMPS=all or slew, moves clamps to their lane pins (below; make passes none, and no clamp moves);
 # - clears the detoured nets and every net of a moved clamp, hands each to the incremental global router as a new
 #   net, and drops its extracted parasitics, so that the repair times it on the placement estimate, as its new route
 #   will run;
@@ -31,9 +31,10 @@
 #   grown by 0.3 um, while the nets route again;
 # - routes the cleared nets in detail, fills, and reports the extracted figures and the renewed detours' lengths.
 
-# ECO_INPUT names the database read, ECO_OUTPUT the database written, ECO_STAGE the prefix of the stage's reports and
-# ECO_MARKERS the earlier pass's marker report. ECO_STOP=groute ends the stage after the global route, with every
-# net timed on its global route, and writes no database: a judgement before the detailed route, not a result.
+# ECO_INPUT names the database read, ECO_OUTPUT the database written, ECO_STAGE the prefix of the stage's reports,
+# ECO_MARKERS the earlier pass's marker report, and ECO_CLAMPS is all, slew or none. ECO_STOP=groute ends the stage
+# after the global route, with every net timed on its global route, and writes no database: a judgement before the
+# detailed route, not a result.
 
 source $::env(COMMON_DIR)/open.tcl
 source $::env(COMMON_DIR)/corners.tcl
@@ -48,9 +49,9 @@ set eco_output [stage_setting ECO_OUTPUT 6_eco]
 set eco_stage [stage_setting ECO_STAGE 6_eco3]
 set eco_markers [stage_setting ECO_MARKERS 6_eco_drc.rpt]
 set eco_stop [stage_setting ECO_STOP ""]
-set eco_clamps [stage_setting ECO_CLAMPS slew]
-if {$eco_clamps ni {all slew}} {
-  error "eco: ECO_CLAMPS is all or slew, not '$eco_clamps'"
+set eco_clamps [stage_setting ECO_CLAMPS none]
+if {$eco_clamps ni {all slew none}} {
+  error "eco: ECO_CLAMPS is all, slew or none, not '$eco_clamps'"
 }
 open_corners $::env(BUILD_DIR)/$eco_input.odb
 source $::env(LEVEL_DIR)/cts.tcl
@@ -404,8 +405,12 @@ set detoured_names_before [lmap net $detoured {$net getName}]
 # did so for 425 clamps and took out 787 buffers, and its detailed route did not converge: 1,907 violations after
 # the eighth iteration, against 1,644 after the first of the route that a pin without access point (DRT-1231)
 # stopped (runs/are_top_detour.rst).
-# With ECO_CLAMPS=slew, the setting that make passes, a clamp moves only where its lane output's net reaches it
-# directly and is detoured or misses the slew limit at the clamp; chains of buffers stay.
+# With ECO_CLAMPS=slew, a clamp moves only where its lane output's net reaches it directly and is detoured or misses
+# the slew limit at the clamp; chains of buffers stay. Run are_top_detour_slew did so for three clamps of u_lane0 and
+# routed clean, but each moved clamp left the enable net that it shares with 44 others of the south strip, and its
+# own output, running across u_lane1: 83 slew misses after routing, up to 680 ps on those enable pins, and -200.0 ps
+# setup at SS through the clamp of lane_res_data[3] (runs/are_top_detour.rst). With ECO_CLAMPS=none, the setting
+# that make passes, no clamp moves, and a detoured lane output's net is routed anew like any other.
 set slew_violators [dict create]
 utl::redirectStringBegin
 report_check_types -max_slew -violators
@@ -467,7 +472,10 @@ foreach lane [$block getInsts] {
       }
       continue
     }
-    # With ECO_CLAMPS=slew, only a clamp on a detoured or slow direct net moves
+    # With ECO_CLAMPS=none no clamp moves, and with ECO_CLAMPS=slew only one on a detoured or slow direct net
+    if {$eco_clamps eq "none"} {
+      continue
+    }
     if {$eco_clamps eq "slew" && ([llength $chain] || !([lsearch -exact $detoured $lane_net] >= 0 ||
         [dict exists $slew_violators [plain_name "[$clamp getName]/A"]]))} {
       continue
