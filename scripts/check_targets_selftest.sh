@@ -2,8 +2,9 @@
 # Targets check on damaged databases
 # Usage: check_targets_selftest.sh OUT_DIR LANE_ODB TOP_ODB [TOP_FINAL_ODB]
 # The top's copy need not be routed, so the check runs with CHECK_PLACED=1. With the top's final database, the clamp
-# items are also checked on it, where they must pass, and on a copy with a buffer before one clamp and another clamp
-# moved away, where they must fail.
+# items are also checked on a copy of it mended by script (every clamp at its pin with no buffer before it), where
+# they must pass, and on that copy with a buffer put before one clamp and another clamp moved away, where they must
+# fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,18 +40,19 @@ for item in "are_lane routing/wires" "are_lane cells/slvt " "are_lane cells/slvt
 done
 grep ' FAIL ' "$out/check/summary.txt"
 
-# The clamp items on the top's final database and on its damaged copy
+# The clamp items on a mended copy of the top's final database and on that copy damaged
 final_odb=${4:-}
 if [ -n "$final_odb" ]; then
   echo "selftest: damaging a copy of $final_odb"
-  CHECK_LEVEL=are_top_clamps CHECK_ODB=$final_odb CHECK_DAMAGED=$out/damaged_are_top_clamps.odb \
+  CHECK_LEVEL=are_top_clamps CHECK_ODB=$final_odb CHECK_MENDED=$out/mended_are_top_clamps.odb \
+    CHECK_DAMAGED=$out/damaged_are_top_clamps.odb \
     openroad -threads 4 -exit -no_splash scripts/damage_targets.tcl 2>&1 | grep '^damage:' || exit 1
-  for copy in final damaged; do
-    odb=$([ "$copy" = final ] && echo "$final_odb" || echo "$out/damaged_are_top_clamps.odb")
+  for copy in mended damaged; do
+    odb=$out/${copy}_are_top_clamps.odb
     CHECK_LEVEL=are_top CHECK_ODB=$odb CHECK_SETTINGS="flow/top/settings.tcl flow/top/floorplan.tcl" CHECK_ROUTED=0 \
       openroad -threads 4 -exit -no_splash scripts/check_floorplan.tcl > "$out/clamps_$copy.log" 2>&1
     for item in isolation/clamp_only isolation/clamp_distance; do
-      expected=$([ "$copy" = final ] && echo pass || echo FAIL)
+      expected=$([ "$copy" = mended ] && echo pass || echo FAIL)
       if grep -q "^check: $expected $item:" "$out/clamps_$copy.log"; then
         echo "selftest: $item is $expected on the $copy database"
       else

@@ -1,8 +1,9 @@
 # Deliberately damaged databases for the targets check's self-test
 # Lane: one signal wire on M7 and every cell that has an SLVT twin swapped to it.
 # Top: u_lane1 moved 10.8 um south, which widens its channel to u_lane0, and amax_tx_valid moved to the west edge.
-# Top's final database (CHECK_LEVEL=are_top_clamps): a buffer put between a lane output and its clamp, and another
-# lane output's clamp moved 40 um away from its pin.
+# Top's final database (CHECK_LEVEL=are_top_clamps): first a mended copy (CHECK_MENDED), with every clamp moved to
+# its pin and the buffers before the clamps taken out; then, in that copy, a buffer put between a lane output and its
+# clamp, and another lane output's clamp moved 40 um away from its pin.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -34,6 +35,66 @@ if {$::env(CHECK_LEVEL) eq "are_lane"} {
   }
   puts "damage: swapped $swapped cells to SLVT"
 } elseif {$::env(CHECK_LEVEL) eq "are_top_clamps"} {
+  # A mended copy first: every clamp takes its lane output's net, the buffers between them go, and it moves to its
+  # pin, just below the lane's south edge; only the netlist and the places change, and nothing is legalized or routed
+  set mended 0
+  set removed 0
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "are_lane"} {
+      continue
+    }
+    foreach pin [$lane getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set lane_net [$pin getNet]
+      set net $lane_net
+      set chain {}
+      set clamp ""
+      while {[llength $chain] < 8} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $loads] != 1} {
+          break
+        }
+        set cell [[lindex $loads 0] getInst]
+        if {[string match {u_clamp*.u_and} [$cell getName]]} {
+          set clamp $cell
+          break
+        }
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+          break
+        }
+        lappend chain $cell
+        set net [[$cell findITerm Y] getNet]
+      }
+      if {$clamp eq ""} {
+        continue
+      }
+      set data [$clamp findITerm A]
+      if {[llength $chain]} {
+        $data disconnect
+        foreach buffer $chain {
+          set output_net [[$buffer findITerm Y] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output_net
+          incr removed
+        }
+        $data connect $lane_net
+      }
+      lassign [$pin getAvgXY] found x y
+      $clamp setLocation [expr {$x - [[$clamp getMaster] getWidth] / 2}] \
+        [expr {[[$lane getBBox] yMin] - 1000 - [[$clamp getMaster] getHeight]}]
+      incr mended
+    }
+  }
+  write_db $::env(CHECK_MENDED)
+  puts "damage: mended copy with $mended clamps at their pins and $removed buffers taken out"
+
   # The first two lane outputs of u_lane0 that drive a clamp
   set lane [$block findInst u_lane0]
   set clamped {}
