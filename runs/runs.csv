@@ -85,3 +85,8 @@ are_lane_apb,2026-12-26,are_lane,make lane-views from an empty build folder on t
 are_top_apb,2026-12-26,are_top,make top-final TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=2 from an empty build folder (routing stage 2 markers with 1 short at u_lane1's west edge; ECO pass 1 -82.1 ps and 30 slew misses; pass 2 extracted after repair and routing of 63 nets; 22 slew misses),-47.1,-93.8,15.0 (FF; flow constraints),,1 (M2 spacing at the west history macro),,,b6d39d5
 rows_apb,2026-12-26,are_top,sign-off --only slack electrical clocks lvs routing on are_top_apb to write the pending rows (no sign-off; LVS clean; clocks PASS; 22 slew misses; 1 M2 spacing marker),-47.1,-93.8,15.0,,1 routing marker,,,b6d39d5
 top_apb,2026-12-26,are_top,sign-off of are_top_apb (SIGNOFF OPEN 26 passed; open: routing slack electrical; recorded; DRC and LVS clean; port skew 48.4 ps; IR 1.93%; 22 slew misses),-47.1,-93.8,15.0,,0 DRC markers; 1 routing marker,7877.8,,b6d39d5
+are_top_detour_all,2026-12-26,are_top,third ECO pass ECO_CLAMPS=all on are_top_apb's second-pass database (425 clamps moved and 787 buffers out; repair left -62.3 ps at SS on the estimate from test_mode; detailed route stopped in iteration 8 at 1907 violations after a DRT-1231 restart),,,,,1907 router violations,,,b59283a
+are_top_detour_slew,2026-12-27,are_top,third ECO pass ECO_CLAMPS=slew (3 clamps of u_lane0 moved; 61 nets routed clean in 33 min; extracted 83 slew misses on the moved clamps' enable net and outputs; not signed off),-200.0,-200.0,11.0 (FF; flow constraints),,0 router violations,,,b59283a
+are_top_detour,2026-12-27,are_top,third ECO pass ECO_CLAMPS=none then final and GDS (53 detoured nets renewed; 56 nets routed clean in 31 min; extracted 13 slew misses),39.7,0.0,11.5 (FF; flow constraints),,0 router violations,,,59afc58
+lane_detour,2026-12-26,are_lane,sign-off of the lane of are_lane_apb again (SIGNOFF PASS 27 passed; recorded),178.7,0.0,14.9,,0 DRC markers; 0 routing markers,3016.7,22622,988360a
+top_detour,2026-12-27,are_top,sign-off of are_top_detour with signoff/are_top_eco.toml (SIGNOFF OPEN 29 passed; open: electrical; recorded; frozen and goals PASS; DRC LVS and routing clean; port skew 48.2 ps; IR 1.93%; 13 slew misses),31.6,0.0,14.8,,0 DRC markers; 0 routing markers,7877.9,45524,59afc58

@@ -7,26 +7,26 @@ are_lane,core_area_um2,9302.62
 are_lane,die_area_um2,9445.74
 are_lane,excepted_endpoints,0
 are_lane,exceptions,1
-are_lane,hold_slack_ns,0.014627
+are_lane,hold_slack_ns,0.014945
 are_lane,period_ns,1.176
-are_lane,power_mw,61.7207
-are_lane,setup_slack_ns,0.184027
+are_lane,power_mw,61.7217
+are_lane,setup_slack_ns,0.178714
 are_lane,synth_cells,22622
 are_lane,timed_endpoints,17769
-are_lane,wire_length_um,125773
+are_lane,wire_length_um,125842
 are_top,bench_amax_latency_cycles,14
 are_top,bench_cycles,12222
 are_top,bench_elements_per_kcycle,32000
-are_top,cell_area_um2,7877.81
+are_top,cell_area_um2,7877.88
 are_top,core_area_um2,102946
 are_top,die_area_um2,104447
 are_top,excepted_endpoints,1338
 are_top,exceptions,7
-are_top,hold_slack_ns,0.015
+are_top,hold_slack_ns,0.014823
 are_top,max_delays_ns,11.176
 are_top,period_ns,1.176
-are_top,power_mw,296.821
-are_top,setup_slack_ns,-0.047107
+are_top,power_mw,296.766
+are_top,setup_slack_ns,0.031627
 are_top,synth_cells,45524
 are_top,timed_endpoints,64202
-are_top,wire_length_um,532636
+are_top,wire_length_um,526892

@@ -7,92 +7,68 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level (run are_top_apb, after the second ECO pass): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_detour): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
 
-The design is **not signed off**. The lane partition is routed, with GDS and hand-off views. Rebuilt from an empty
-build folder on the RTL of commit b6d39d5 (run are_lane_apb), its sign-off ended **SIGNOFF PASS, 28 passed**, with
-every figure within 2% of the recorded ones (`runs/are_top_apb.rst`).
+## The layout
 
-The RTL changed at commit b6d39d5 in the APB bridge and the scale unit: presetn no longer clears the command that
-the bridge holds for the core, and a SCALE_VALUE read cut before the scale unit issued it is withdrawn at once. Both
-levels were laid out again from synthesis by the flow of commit 4b57298, unchanged, with the settings of `make
-signoff` (run are_top_apb, `runs/are_top_apb.rst`). The top stands on the raised floorplan of commit b7a94ac (u_lane1
-and u_lane0 17.28 um higher than the south arm's lanes, each history column's macros apart at the channel above
-u_lane1; `runs/are_top_corner_trial.rst`) with the bump array of commit 3c0662a, and `make signoff` builds it with the
-ECO stage's repair and a second ECO pass on the first pass's database (`TOP_ECO_PASSES=2`,
-`runs/are_top_eco_pass2.rst`). Its full recorded sign-off, top_apb (`runs/are_top_signoff_apb.txt`), ends
-**SIGNOFF OPEN, 26 passed (open: routing, slack, electrical)**, with DRC and
-LVS clean. Every open check has its row in `signoff/pending`:
-- hold is met at every corner and mode (+15.0 ps at FF), and setup at TT and FF (+208.0 and +251.0 ps);
-- the port registers' clock arrival is within 48.4 ps of the mean (58.8 ps allowed);
-- IR drop VDD 1.84%, VDD_LANE 1.93%, VSS 1.75% against 2%;
-- open: setup -47.1 ps at SS in func and mbist on two endpoints of u_ingress (`stage_data[392]` and `[136]`), fed
-  from `read_index[0]` through a fanout of 58 and a long data route. The second ECO pass judged its repair at
-  -25.3 ps before routing, and its new wires came out longer than the placement estimate;
-- open: 22 slew misses at SS (worst 1.300 ns against 0.32 ns, at u_lane0's output `lane_res_data[53]` into its
-  clamp), on long routes;
-- open: one M2 spacing marker between `net10932` and the west history macro `u_scale.g_history[0].u_history.u_macro`
-  at (38.10, 95.57) um (routing).
+Both levels are built by `make signoff` from the RTL of commit b6d39d5. The lane is routed with GDS and hand-off
+views. The top stands on the raised floorplan of commit b7a94ac (u_lane1 and u_lane0 17.28 um higher than the south
+arm's lanes, each history column's macros apart at the channel above u_lane1) with the bump array of commit 3c0662a.
+After detailed routing it goes through three ECO passes on the routed database (`TOP_ECO_PASSES=3`):
 
-The build before the RTL change (run are_top_eco_pass2, sign-off top_p2 in `runs/are_top_signoff_p2.txt`) ended
-SIGNOFF OPEN, 26 passed, with setup met (+16.2 ps at SS), 81 slew misses and a VSS short at u_lane1's west edge. The
-same flow on the new netlist placed and routed differently: that short did not come back, and setup did not close.
-`make signoff` ran end to end in a clean clone at commit 7a3a257, before the second pass existed
-(`runs/are_top_clean_signoff.rst`). Run are_top_apb ran the targets that `make signoff` calls (the lane's views, the top to GDS,
-the feed points, both sign-off runs and the own checks) one by one from an empty build folder in the work tree, not
-in a clean clone.
+- the first two (`flow/top/eco_stage.tcl`) repair slew, capacitance, setup and hold on the extracted route and
+  route the changed nets incrementally;
+- the third (`flow/top/eco_detour_stage.tcl`, run are_top_detour, `runs/are_top_detour.rst`) hands every net that
+  the routing stage detoured (53 nets routed 13,270 um for 5,272 um between their pins) to the router as a new net,
+  repairs with those nets on the placement estimate, and routes the changed nets; the detours came back at 7,521 um.
+  Its sign-off configuration, `signoff/are_top_eco.toml`, is the top's with the same limits, a `[frozen]` table
+  against the second pass's routed database and the pass's own goals (setup and hold met, no router violation).
+
+## Status
+
+The design is **not signed off**. The figures below are those of this build: run are_top_detour and its sign-off
+top_detour (`runs/are_top_signoff_detour.txt`) for the top, the lane's sign-off lane_detour
+(`runs/are_lane_signoff_detour.txt`), and the own checks run on both (`runs/are_top_detour.rst`).
+
+- **Lane** (`signoff run signoff/are_lane.toml`): **SIGNOFF PASS, 27 passed**.
+- **Top** (`signoff run signoff/are_top_eco.toml`): **SIGNOFF OPEN, 29 passed; open: electrical** (13 slew
+  misses, with its row in `signoff/pending`). Setup, hold, routing, DRC, LVS, IR drop, the frozen check and the
+  third pass's goals pass.
+- **Own checks** on the final netlists and databases: flat timing, scan flush, memory BIST, reset and the
+  four-state power-off run pass. The targets check fails on the top's utilization and on the clamps, and
+  `floorplan-check-top` on the placed top's utilization and clamps. Every self-test passes, each check failing on its
+  damaged input.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | sign-off `bench`, top_apb at b6d39d5; CI dry run at e7c9326 |
-| Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | sign-off `bench`, top_apb at b6d39d5; e7c9326 |
-| Bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, top_apb at b6d39d5; e7c9326 |
-| Coverage of lines and branches (top bench) | 90% each | 98.1%, 96.1% (98.5%, 96.5% before the APB mends) | sign-off `coverage`, top_apb at b6d39d5; e7c9326 |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (28 of 30 before the isolation probes) | sign-off `mutants`, top_apb at b6d39d5; 90316fd (build/tbmut/mutants); are_top_rec at f31d1e7 |
-| Lane bench coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7%, 98.8%; 26 of 30, 19 of 20 | lane sign-off, 872f014 |
-| Lane routed setup WNS at SS and FF, every mode | at least 0 | +178.7 ps worst (sign-off); flat timing +184.0 / +333.3 ps at SS / FF on the build before the incremental ECO stage | lane sign-off `slack`, are_lane_record (f8f03d5, runs/are_top_route_repair.rst); flat timing at 872f014 |
-| Lane routed hold WNS at SS and FF | at least 0 | +14.9 ps worst (sign-off); flat timing +39.2 / +14.6 ps on the earlier build | lane sign-off `slack`, are_lane_record; flat timing at 872f014 |
-| Lane routing, DRC, LVS | no marker | clean | lane sign-off, are_lane_record; again on are_lane_apb at b6d39d5 |
-| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane sign-off `ir`, are_lane_record |
-| Top placed setup WNS at SS, func and mbist | at least -59 ps | +26.0 ps (TNS 0) | are_top_place_corridor, 3091835 |
-| Top placed hold WNS at SS | - | +16.5 ps | are_top_place_corridor, 3091835 |
-| Top after the clock tree, setup WNS SS / FF, hold | - | +22.5 / +215.7 ps, hold +25.4 / +12.7 ps | are_top_cts_corridor, 3091835 |
-| Top detailed route, markers | none | after the APB mends: 1 M2 spacing marker at the west history macro after both ECO passes (the routing stage left 2, a VSS short to net4346 at u_lane1's west edge, which the first pass cleared); second ECO pass: 2 short markers (1 short, VSS to acc_data[64] on V6 at u_lane1's west edge, 0.64 um below the first pass's); first pass: 2 (1 short, VDD_LANE to acc_data[64]; the routing stage left the same one); floorplan before: 14 shorts after iteration 20 at u_lane1's west edge | are_top_apb, b6d39d5 (runs/are_top_apb.rst); are_top_eco_pass2, 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_gc_eco, b7a94ac; are_top_reroute, e2ebaeb |
-| Top routed setup and hold WNS, every mode and corner | at least 0 | after the APB mends: setup -47.1 ps at SS on 2 endpoints, +208.0 ps at TT, +251.0 ps at FF; hold +35.8 ps at SS, +15.0 ps at FF; before them, second ECO pass: setup +16.2 ps at SS, +166.7 ps at TT, +245.6 ps at FF; hold +26.1 ps at SS, +15.0 ps at FF; first pass: setup -170.9 ps at SS on 1 endpoint; floorplan before, without the ECO repair: setup -504.3 ps at SS (282 endpoints), hold -20.7 ps at FF | top_apb on are_top_apb, b6d39d5; top_p2 on are_top_eco_pass2, 3fe7ce3; top_gc on are_top_gc_eco, b7a94ac; top_rec5 on are_top_reroute, 5f5ebe4 |
-| Top slew and capacitance | Liberty's and the SDC's limits | after the APB mends: 22 slew misses at SS (21 TT, 21 FF), worst 1.300 ns at u_lane0's output into its clamp; capacitance met; before them, second ECO pass: 81 slew misses at SS (74 TT, 73 FF), worst 0.580 ns, most on scan enable pins of u_ingress's buffer registers at 0.50 ns; capacitance met; first pass: 84, worst 1.371 ns on the detoured repair net; floorplan before: 1,174 slew and 16 capacitance misses | top_apb; top_p2; top_gc; top_rec5 |
-| Top port registers' clock arrival | within 58.8 ps of their mean | after the APB mends: within 48.4 ps at SS; before them, second ECO pass: within 47.7 ps at SS (43.0 TT, 40.2 FF), 0 of 810 over; first pass: 64 of 810 over, worst 83.4 ps, with two clock nets routed round the lower west history macro (170.1 and 137.9 um over half perimeters of 59.6 and 56.3 um; 93.3 and 86.0 um after the second pass) | top_apb, are_top_apb; top_p2, are_top_eco_pass2 (runs/are_top_eco_pass2.rst); top_gc, are_top_gc_eco |
-| Top ECO stage on the routed database (repair, then the changed nets routed incrementally) | - | after the APB mends, first pass: from -190.5 ps setup at SS on 20 endpoints, 158 hold endpoints and 206 slew misses to -82.1 ps on 5 and 30 slew misses, 2,230 nets routed in 44 min; second pass: from -25.3 ps on 3 (one detoured clock net on the placement estimate) and 29 slew misses to -47.1 ps on 2 and 22, 63 nets routed in 39 min; before them, second pass on the first pass's database: from -170.9 ps setup at SS on 5 endpoints (with the two detoured clock nets on the placement estimate), 13 hold endpoints at FF and 84 slew misses to +19.6 ps setup, +15.0 ps hold and 81 slew misses (the stage's figures); 2 buffers for slew, 26 resized, 66 hold buffers; 166 nets routed to 2 markers in 48 min; first pass (raised floorplan): from -589.7 ps on 8 endpoints, 32 hold endpoints and 251 slew misses to -170.9 ps on 1 and 84 slew misses; 1,349 nets routed in 58 min (49 min in the clean clone); floorplan before (stage of 6af7df2): setup -1,428.9 ps at SS after the repair | are_top_apb, b6d39d5 (runs/are_top_apb.rst); are_top_eco_pass2, 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_gc_eco, b7a94ac (runs/are_top_gc_eco.rst); are_top_eco2, 6af7df2 (runs/are_top_eco.rst) |
-| Top floorplan trials to the routing stage's global route | - | u_lane1 raised 17.28 um: overflow 6,126 (27,545 on the floorplan before), setup -1,079.8 ps SS; history columns opened at the channel: repair stage -851.3 ps; both (gapcorner, on main since commit b7a94ac): overflow 2,301, routed to 2 markers, 540,371 um of wire (678,645), extracted before any repair -589.7 ps SS on 8 endpoints | are_top_corner_trial, are_top_gap_trial, are_top_gapcorner_trial; e6addad, c4e716d, 854d0bc (runs/are_top_corner_trial.rst) |
-| Top routing detours, west strip to south strip | - | 350 of 851 nets over 50 um longer than their pins' half perimeter (49,996 um in all); channel to west strip 175 of 384 | 5_route.odb of are_top_reroute, ad hoc count (runs/are_top_eco.rst) |
-| Top repair at global route, routed incrementally | - | +10.5 ps setup at SS, 122 slew misses, against every net's usage (flow of 3df5d9d; +2.4 ps with 107 without it, 152bcfb); the routing stage's global route of the repaired netlist then reads -240.2 ps | are_top_usage, 3df5d9d (runs/are_top_usage.rst); are_top_reroute |
-| Top static IR drop, grid only, M7 at half the pitch over u_lane2 and u_lane3 | 2.0% | VDD 1.30%, VDD_LANE 1.79%, VSS 1.55% (1.30, 1.84, 1.97% before) | `make top-ir` on are_top_guides, 152bcfb |
-| Top static IR drop at 1x (top share) | 2.0% | after the APB mends: VDD 1.84%, VDD_LANE 1.93%, VSS 1.75%; bump array of 3c0662a, built through: VDD 1.76%, VDD_LANE 1.93% (u_lane3), VSS 1.67%; the old array on the same floorplan: VDD 2.42%, VDD_LANE 2.02%; floorplan before: VDD 1.98%, VSS 1.86%, VDD_LANE 1.90% | top_apb on are_top_apb; top_p2 on are_top_eco_pass2; the clean clone's sign-off (PASS); top_gc on are_top_gc_eco; top_rec5 |
-| Top on the lane-mouth floorplan | - | global route of the placement -296.6 ps SS, 22,407 overflow (-1,033.4 ps and 31,351 before); clock tree +23.2 / +228.9 ps setup, hold +1.9 / -62.5 ps | are_top_place_mouth, are_top_cts_mouth, dc5952f |
-| Lane utilization at placement | 54% start | 55.5% | are_lane_first_place, 783cca6 |
-| Top free-area utilization | 52% start | raised floorplan: 34.3% at the floorplan (cells and macros), standard cells 25.9% placed and 28.3% final (the same after the APB mends); lane-mouth floorplan 42.3%; corridor floorplan 44.0% at the floorplan, 47.8% placed | are_top_gc_eco and are_top_apb (`floorplan-check-top`, `check-targets`); dc5952f; are_top_place_corridor |
-| SLVT share of placed cells | at most 35% | lane 23.7%, top 5.8% | lane final, are_top_place_rows |
-| Static IR drop, top share at 1x (grid only, macros only) | 2.0% | VDD 1.61%, VDD_LANE 1.04% | are_top_first_place, e4c7b79 |
-| Channels between partitions | at most 12 um | 10.8 um above `u_lane1`, 4.32 um in the south arm | are_top_place_rows |
-| Cells (engine) | about 119,000 | 131,483 after synthesis (day one); 139,601 placed (top 47,253, lanes 4 x 23,087) | runs/cell_count.rst; `make check-targets-trial` on are_top_place_rows |
-| Top rebuilt with the history macros apart and a VDD bump under the south arm, single register tree, unrepaired (partial sign-off, no verdict) | - | setup -568.5 ps SS (309 endpoints), -101.8 ps FF; hold -222.8 ps FF; 1,456 slew and 61 capacitance misses; port skew 295.9 ps (298 of 812); IR VDD_LANE 2.43%, VSS 2.19%, VDD 2.02%; routing 2 spacing markers; LVS clean; DRC not run | top_gap_partial on build/top_norepair, 3789882 (runs/are_top_route_gap.rst) |
-| Top clock tree with regional roots, and the repair at global route | - | clk registers' arrival 523 to 567 ps at SS at global route (512 to 863 with one register tree); the repair took the global route from -523.3 to +24.8 ps setup at SS and from -123.6 to +15.0 ps hold at FF; the global route after it read -394.3 ps setup at SS and -0.8 ps hold at FF | 435ea08, 37969b5 (runs/are_top_route_gap.rst, runs/are_top_route_repair.rst) |
-| Top on the lane-mouth route, unrepaired (partial sign-off, no verdict) | - | setup -520.7 ps SS, -92.1 ps FF; hold -196.9 ps FF; 1,557 slew misses; port skew 232.6 ps; IR VDD_LANE 2.23%, VSS 2.19%, VDD 3.97%; routing 5 spacing markers; LVS clean; DRC not run | top7_partial and flat timing on build/top7, dc5952f (runs/are_top_route_mouth.rst) |
-| Own checks on the top's final netlist | pass | after the APB mends (are_top_apb): flat timing FAIL (setup -47.1 ps at SS on 2 endpoints, hold +1.1 ps at FF), scan flush, reset, memory BIST and four-state power-off PASS, targets and floorplan-check-top FAIL (free-area utilization 28.3%); before them, after the second ECO pass (are_top_eco_pass2): flat timing PASS (setup +9.1 ps at SS, hold +1.9 ps at FF), scan flush, reset, memory BIST and four-state power-off PASS, targets FAIL (free-area utilization 28.3%); first pass in the clean clone (make signoff at 7a3a257): flat timing FAIL (-170.9 ps), targets and floorplan-check-top FAIL (utilization), scan, power-off, memory BIST and reset PASS; every self-test PASS (fails on its damaged input) | `make` targets on are_top_apb, b6d39d5 (runs/are_top_apb.rst); `make` targets in the sign-off worktree at 3fe7ce3 (runs/are_top_eco_pass2.rst); are_top_clean, 7a3a257 (runs/are_top_clean_signoff.rst) |
-| Sign-off verdict | SIGNOFF PASS on both levels | after the APB mends: lane SIGNOFF PASS (28 passed), top SIGNOFF OPEN, 26 passed (open: routing, slack, electrical; none failed); before them, lane SIGNOFF PASS (27 passed; again in the clean clone); top after the second ECO pass: SIGNOFF OPEN, 26 passed (open: routing, lvs, electrical; none failed); first pass: SIGNOFF OPEN, 23 passed (open: routing, ir, lvs, slack, clocks, electrical), and in the clean clone at 7a3a257 SIGNOFF FAIL, 22 passed (failed on that commit's stale records: drc, clocks, record; open: routing, lvs, slack, electrical; IR passed) | are_lane_apb and top_apb on are_top_apb, b6d39d5 (runs/are_top_signoff_apb.txt, runs/are_lane_signoff_apb.txt); are_lane_record, 37969b5; top_p2 on are_top_eco_pass2, 3fe7ce3 (runs/are_top_signoff_p2.txt); top_gc2 on are_top_gc_eco, 7a3a257; are_top_clean at 7a3a257 (runs/are_top_clean_signoff.rst) |
-
-Figures that rest on the macros' typical-only Liberty (with a 10% derate) are estimates. The grid-only IR figure
-leaves the cells' own power out. The lane's figures come from its sign-off run on its final database after the ECO
-stage (run are_lane_record); the lane's flat timing (`make flat-timing-lane`) gave the same worst slacks on the build before
-the incremental ECO stage and was not run again.
-
-Top outline on the raised floorplan (run are_top_gc_eco, sign-off top_gc): the L with vertices (0, 0),
-(478.764, 0), (478.764, 103.680), (209.304, 103.680), (209.304, 218.160), (0, 218.160) um; bounding box
-478.764 x 218.160 um, which sign-off reports as `die_area_um2` = 104,447 (core 102,946 um2); 73,599 um2 of L, of
-which the top's free area is 35,816 um2, 34.3% used by cells and macros at the floorplan. The lane-mouth floorplan
-before it had the notch at (209.304, 103.680) and the die 185.760 um tall: `die_area_um2` = 88,935, free area
-29,035 um2, 42.3% at the floorplan. The corridor floorplan before that: 474.444 x 185.760 um, 88,133.
+| Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | top_detour `bench` |
+| Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | top_detour `bench` |
+| Bench runs on RTL and netlist | all pass | 16 of 16 items on RTL; 24 of 24 on the netlist | top_detour `bench`, `gatesim` |
+| Coverage of lines and branches (top bench) | 90% each | 98.1%, 96.1% | top_detour `coverage` |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | top_detour `mutants` |
+| Lane coverage; mutants (all, control) | 90%; 26 of 30, 14 of 20 | lines 98.7%, branches 98.8%; 26 of 30, 19 of 20 | lane_detour |
+| Lane setup and hold WNS, every mode at SS, TT and FF | at least 0 | setup +178.7 ps, hold +14.9 ps | lane_detour `slack` |
+| Lane routing, DRC, LVS | no marker | clean | lane_detour |
+| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane_detour `ir` |
+| Top setup WNS, func and mbist, at SS / TT / FF | at least 0 | +31.6 / +208.5 / +286.7 ps | top_detour `slack` |
+| Top hold WNS, every mode, at SS / TT / FF | at least 0 | +30.2 / +22.2 / +14.8 ps | top_detour `slack` |
+| Top slew, capacitance, fanout | Liberty's and the SDC's limits | **13 slew misses at SS** (8 at TT, 7 at FF), worst 0.521 ns at `wire10942/A`; capacitance and fanout met | top_detour `electrical` |
+| Top port registers' clock arrival | within 58.8 ps of their mean | within 48.2 ps at SS, 0 of 812 over | top_detour `clocks` |
+| Top routing, DRC, LVS | no marker | clean; clean; clean | top_detour |
+| Top static IR drop at 1x (top share) | 2.0% | VDD 1.84%, VDD_LANE 1.93%, VSS 1.75% | top_detour `ir` |
+| Top power at TT | - | 296.8 mW (macros' power from the figures the specification gives; an estimate) | top_detour `power` |
+| Third ECO pass kept registers, logic, clock tree, pins and outline | unchanged | PASS, 5 of 5 items: 1 cell added (a hold buffer), none removed, resized or moved; 100 nets routed anew | top_detour `frozen` |
+| Flat timing over both levels' final netlists | setup and hold met | PASS: setup +26.0 ps at SS, hold +1.0 ps at FF, every mode | `make flat-timing` |
+| Scan shift through every chain, memory BIST, reset, four-state power-off on the final netlists | pass | PASS (power-off: RTL top with the lanes' netlists 1,057 s, final netlists 1,717 s) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` |
+| Lane utilization (cells and macros over the core) | 54% start | 57.1% (cells 3,064 um2 and macros 2,247 um2 over 9,303 um2) | `make check-targets` |
+| Top free-area utilization (standard cells) | 52% start | **28.3%** (8,012 of 28,347 um2), FAIL | `make check-targets` |
+| SLVT share of cells, engine | at most 35% | 16.2% of cells, 13.0% of area (lane 22.2%, top 5.8%) | `make check-targets` |
+| Channels between partitions | at most 12 um | 10.85 um widest | `make check-targets` |
+| Pins, layers, macros, scan chains | the plan's | pass: pin edges and layers, routing up to M7, supplies up to M9, macros fixed in mirrored pairs, three top chains and the lanes' chains whole | `make check-targets` |
+| Every lane output straight into its clamp, the clamp at the pin | the plan's | **FAIL**: 198 of 544 lane outputs drive only their clamp, 346 through buffers; 166 of the direct clamps over 15 um from their pin, the farthest 132.4 um | `make check-targets` |
+| Cells | about 119,000 | 125,879 in all levels after synthesis (top 45,524); 53,527 placed in the top, 23,087 in each lane | top_detour |
 
 ## What is closed and what is open
 
@@ -101,39 +77,49 @@ frozen), the self-checking bench (`tb/`) with the twelve runs of the design revi
 (`tests/unit/`), the constraints of both levels in the three modes (`sdc/`), the UPF (`upf/`), the lane's flow from
 synthesis to GDS and hand-off views, the top's flow to GDS, a full recorded sign-off run of each level, and the
 project's own checks (`scripts/`: floorplan and targets, flat timing, netlist simulations), each with a self-test on
-a bad input. `make signoff` has run end to end in a clean clone (at commit 7a3a257, with one ECO pass; above).
+a bad input.
 
-Open, with their records in `runs/` and `signoff/pending` (sign-off top_apb on run are_top_apb unless named):
-- the top's setup at SS: -47.1 ps in func and mbist on `u_ingress.stage_data[392]` and `[136]`, from
-  `u_ingress.read_index[0]` through three placement buffers (fanout 58) and a long data route whose last buffer,
-  `wire5583`, takes 0.27 ns at an input slew of 0.60 ns. The second ECO pass judged its repair at -25.3 ps on the
-  placement estimate of its new wires, and the routed extraction read -47.1 ps. The flow stops at two passes; a third,
-  or a repair that times its new wires on their routes, has not been tried. Flat timing gives the same endpoints;
-- the top's slew: 22 misses at SS, worst 1.300 ns at `u_clamp0.g_bit[125].u_and/A` (u_lane0's output
-  `lane_res_data[53]` into its clamp), then `place4261/A` at 0.874 ns, wire buffers, u_ingress's port registers and
-  relay registers on long routes. The ECO passes time their new wires on the placement estimate, which the routed
-  wires exceed;
-- routing: one M2 spacing marker between `net10932` (`wire10936` to `wd_in[98]`) and the west history macro
-  `u_scale.g_history[0].u_history.u_macro` at (38.10, 95.57) um. The second ECO pass routed the net again and the
-  marker came back 0.15 um lower. DRC and LVS are clean;
-- the short at u_lane1's west edge, where a top net runs on the first M7 track inside the lane's outline and drops
-  by a V6 via onto a lane M6 strap, came in the routing stage of every run on this floorplan (VSS to `net4346` in run
-  are_top_apb, which its first ECO pass cleared; VSS to `acc_data[64]` in run are_top_eco_pass2, which stayed).
-  A V6 obstruction along that edge in the ECO stage (`runs/are_top_eco_pass2e.diff`, which applies at commit 3fe7ce3
-  and stays outside the flow and CI) moved the via just past it. Keeping signal V6 off the lanes' outlines from the
-  routing stage on has not been tried;
-- `make signoff` with the second ECO pass has not run in a clean clone of its own: run are_top_apb ran its targets
-  one by one from an empty build folder;
-- DRT-1231 at `u_chunk_ctrl.contributions[17]/SE` came back in every ECO route of the floorplan before; the ECO
-  stage of run are_top_gc_eco did not meet it;
-- the top's free-area utilization, 34.3% at the raised floorplan (28.3% of standard cells at the end) against the
-  specification's 52%: the strips are sized from track counts, and the congestion asked for more room, not less;
-- synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
-  the relays stand as one copy with buffers to each lane;
-- the bench's isolation probes live in the clamp and clock gate cell models, so they watch only builds with those
-  models; the netlist simulations take the kit's cells and judge isolation at the ports and with the rail monitor;
-- the scan chains' last flops are datapath flops without reset, so `scan_out` is unknown in functional mode on
-  the netlists until scan data is shifted in; the reset check reports it as a note.
+Open, with their records in `runs/`; the misses of sign-off and of the own checks also stand in `signoff/pending`:
+- **Top slew**: 13 misses at SS (limit 0.32 ns), worst 0.521 ns at `wire10942/A`, then the clamp of u_lane0's
+  output `lane_res_data[3]` at 0.468 ns, `place3715/A` 0.433 ns, `place4334/A` 0.424 ns and the clamps of
+  `lane_res_data[59]`, `[34]` and `[53]` at 0.417, 0.399 and 0.375 ns. The global router still takes 20 of the 53
+  detoured nets round the lanes (147 to 218 um for 74 to 108 um between their pins), among them three of u_lane0's
+  outputs to their clamps in the south strip across u_lane1.
+- **Clamps away from their lanes**: the placement stage places the clamps for their loads. 346 of the 544 clamped lane
+  outputs reach their clamp through 787 buffers of the always-on top, which float while a lane's rail is off, and
+  clamps stand up to 132 um from their pins, where the plan puts them just outside. The targets check fails on both
+  (`isolation/clamp_only`, `isolation/clamp_distance`). Moving every clamp to its pin in the third ECO pass did not
+  route (run are_top_detour_all, 1,907 violations after eight iterations), and moving three of them took their shared
+  enable nets across u_lane1 (run are_top_detour_slew, -200.0 ps); placing the clamps at their pins from the
+  placement stage on has not been tried.
+- **Top utilization**: 28.3% of the free area in standard cells at the end, against the specification's 52% start;
+  the strips are sized from track counts, and the congestion asked for more room, not less.
+- **`make signoff` as one command** with three ECO passes has not run in a clean clone: run are_top_detour continued
+  run are_top_apb's build from its second pass, by the make targets that `make signoff` calls.
+- The routing stage leaves a short where a top net drops by a V6 via onto a lane M6 strap at u_lane1's west edge in
+  every run on this floorplan; in this build the first ECO pass cleared it. Keeping signal V6 off the lanes' outlines
+  from the routing stage on has not been tried.
+- A pin without access point (DRT-1231) stops the ECO passes' detailed route now and then
+  (`u_chunk_ctrl.contributions[991]/D` in run are_top_detour_all); the stages clear that cell's nets and route
+  again.
+- Synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
+  the relays stand as one copy with buffers to each lane.
+- The bench's isolation probes live in the clamp and clock gate cell models, so they watch only builds with those
+  models; the netlist simulations take the kit's cells and judge isolation at the ports and with the rail monitor.
+- The scan chains' last flops are datapath flops without reset, so `scan_out` is unknown in functional mode on the
+  netlists until scan data is shifted in; the reset check reports it as a note.
+
+## Patches outside the flow
+
+Trials that the flow did not keep are kept in `runs/` as patches, outside the build and CI, each with its record:
+
+| Patch | Applies at | Record |
+|---|---|---|
+| `runs/are_top_trials.diff` (placement, floorplan and bump trials) | 6aac735 | `runs/are_top_trials.rst` |
+| `runs/are_top_trial_f.diff` (ingress registers in the lane channel) | 7dc251e, and every later commit so far (the file it patches has not changed since) | `runs/are_top_keepout.rst` |
+| `runs/are_top_trial_corner.diff`, `are_top_trial_gap.diff`, `are_top_trial_gapcorner.diff` (floorplans) | 6af7df2 | `runs/are_top_corner_trial.rst` |
+| `runs/are_top_bumps_trial.diff` (bump array offsets; a copy of the script, not a git patch) | b7a94ac | `runs/are_top_gc_eco.rst` |
+| `runs/are_top_eco_pass2e.diff` (a V6 obstruction along u_lane1's west edge in the ECO stage) | 3fe7ce3, and every later commit so far (the file it patches has not changed since) | `runs/are_top_eco_pass2.rst` |
 
 ## RTL freeze
 
@@ -154,9 +140,9 @@ line `ci: N passed, N failed`.
 | `make lane-place`, `make lane-timing` | the lane from synthesis to placement, and its placed timing |
 | `make lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the lane's back end, GDS and hand-off views |
 | `make top-synth`, `make top-place`, `make top-timing` | the top, with the lanes as hardened blocks |
-| `make top-cts`, `top-route`, `top-eco`, `top-final` | the top's back end to GDS (`TOP_ROUTE_ITERATIONS` caps detailed routing, `TOP_ECO_REPAIR=0` leaves repair out) |
+| `make top-cts`, `top-route`, `top-eco`, `top-final` | the top's back end to GDS (`TOP_ROUTE_ITERATIONS` caps detailed routing, `TOP_ECO_REPAIR=0` leaves repair out, `TOP_ECO_PASSES` runs one to three ECO passes) |
 | `make flat-timing`, `make check-targets` (and `-selftest`) | flat timing over both levels' final netlists, and the targets that sign-off does not measure |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, then the own checks |
+| `make signoff` | every level from a clean checkout to GDS with the three ECO passes, both sign-off runs (the top's with `signoff/are_top_eco.toml`), then the own checks |
 | `make check-scan`, `check-poweroff`, `check-mbist-netlist`, `check-xreset` | the project's own netlist simulations |
 | `make floorplan-check` | floorplan and scan targets on the placed lane |
 
