@@ -212,6 +212,155 @@ foreach port [stream_ports] {
 set port_anchored [dict keys $anchored]
 puts "place: $cone_cells cells of the output registers' input logic in the port band"
 
+# Clamps at their lane's pins
+# Every lane output passes an AND clamp of the always-on top, the interface cell of the UPF's isolation of the lane
+# domain, so the boundary holds only wire and the clamp (Witherite-ARE interface, section Lane partition ports), and
+# the plan puts each lane's clamps in the top just outside its pins (Witherite-ARE specification, section Floorplan
+# and clocking). Placed for their loads, the clamps of run are_top_detour stood up to 132 um from their pins, and
+# repair then put 787 always-on buffers between 346 lane outputs and their clamps: buffers whose inputs float while
+# VDD_LANE is off. Each clamp is therefore placed before global placement in the rows just below its pin, at the
+# pin's x, alternating between the two rows nearest the lane so that neighbours stand 1.056 um apart, on the nearest
+# free sites, and each lane's enable inverter (u_clampN.u_invert) in the third row below the lane, at the middle of
+# its clamps, so that the enable tree that repair builds on its output stays in that lane's rows and crosses no other
+# lane. Both stay fixed through the two global placements, like the port band's cells, and are free for repair and
+# legalization. The net from each lane pin to its clamp is set dont_touch, so that no stage puts a cell between the
+# pin and the clamp; repair buffers the clamp's output instead. The clamps themselves are not: repair could then not
+# split the enable net before them (RSZ-3006).
+set clamp_pattern {u_clamp[0-9]*.g_bit*.u_and}
+set clamp_search 12
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Sites already taken (taps and the port band), by the row's lower edge: every placed cell is one row high
+set row_taken [dict create]
+proc take_sites {y x0 x1} {
+  global row_taken
+  dict lappend row_taken $y [list $x0 $x1]
+}
+proc sites_free {y x0 x1} {
+  global row_taken
+  if {![dict exists $row_taken $y]} {
+    return 1
+  }
+  foreach span [dict get $row_taken $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  take_sites [$box yMin] [$box xMin] [$box xMax]
+}
+
+# The rows below a lane that reach x, nearest first
+proc rows_below {lane_box x} {
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$lane_box yMin] && [$row_box xMin] <= $x && [$row_box xMax] > $x} {
+      lappend found [list [expr {[$lane_box yMin] - [$row_box yMax]}] $row]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# Put a cell on the free sites of one of the rows nearest x, trying the rows in order
+proc place_near {inst rows x} {
+  global site_dbu clamp_search
+  set width [[$inst getMaster] getWidth]
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set origin [$row_box xMin]
+    set home [expr {$origin + round(double($x - $width / 2 - $origin) / $site_dbu) * $site_dbu}]
+    for {set step 0} {$step <= $clamp_search} {incr step} {
+      foreach sign {1 -1} {
+        set x0 [expr {$home + $sign * $step * $site_dbu}]
+        set x1 [expr {$x0 + $width}]
+        if {$x0 < $origin || $x1 > [$row_box xMax] || ![sites_free [$row_box yMin] $x0 $x1]} {
+          continue
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x0 [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        take_sites [$row_box yMin] $x0 $x1
+        return
+      }
+    }
+  }
+  error "place: no free sites for [$inst getName] near x = [ord::dbu_to_microns $x] um"
+}
+
+set clamps_placed 0
+set clamp_inverters 0
+set clamp_anchored {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "are_lane"} {
+    continue
+  }
+  set lane_box [$lane getBBox]
+  set outputs {}
+  foreach pin [$lane getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$pin getNet] getITerms] {expr {$iterm eq $pin ? [continue] : $iterm}}]
+    if {![llength $loads] && ![llength [[$pin getNet] getBTerms]]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || [llength [[$pin getNet] getBTerms]] || [[$load getMTerm] getName] ne "A" ||
+        ![string match $clamp_pattern [[$load getInst] getName]]} {
+      error "place: [$lane getName]/[[$pin getMTerm] getName] does not drive one clamp's data input alone"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend outputs [list $pin_x [$load getInst] [$pin getNet]]
+  }
+  set outputs [lsort -integer -index 0 $outputs]
+  set order 0
+  set inverter ""
+  foreach entry $outputs {
+    lassign $entry pin_x clamp net
+    set rows [rows_below $lane_box $pin_x]
+    if {[llength $rows] < 3} {
+      error "place: fewer than three rows below [$lane getName] at x = [ord::dbu_to_microns $pin_x] um"
+    }
+    set first [expr {$order % 2}]
+    place_near $clamp [concat [lindex $rows $first] [lindex $rows [expr {1 - $first}]] [lrange $rows 2 end]] $pin_x
+    $net setDoNotTouch 1
+    lappend clamp_anchored $clamp
+    incr clamps_placed
+    incr order
+    set enable_net [[$clamp findITerm B] getNet]
+    set driver [$enable_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {u_clamp[0-9]*.u_invert} [[$driver getInst] getName]]} {
+      error "place: the enable of [$clamp getName] comes from no clamp inverter"
+    }
+    if {$inverter ne "" && [$driver getInst] ne $inverter} {
+      error "place: the clamps of [$lane getName] have two enable inverters"
+    }
+    set inverter [$driver getInst]
+  }
+  if {$inverter eq ""} {
+    error "place: [$lane getName] has no clamped output"
+  }
+  set middle [expr {([lindex $outputs 0 0] + [lindex $outputs end 0]) / 2}]
+  place_near $inverter [lrange [rows_below $lane_box $middle] 2 end] $middle
+  lappend clamp_anchored $inverter
+  incr clamp_inverters
+  puts [format "place: %d clamps of %s below its pins from x = %.3f to %.3f um, enable inverter %s at %.3f %.3f" \
+    [llength $outputs] [$lane getName] [ord::dbu_to_microns [lindex $outputs 0 0]] \
+    [ord::dbu_to_microns [lindex $outputs end 0]] [$inverter getName] \
+    {*}[lmap value [$inverter getLocation] {ord::dbu_to_microns $value}]]
+}
+if {$clamp_inverters != 4} {
+  error "place: clamps of $clamp_inverters lanes placed, not 4"
+}
+puts "place: $clamps_placed clamps fixed at their lane pins"
+
 # Place globally for wirelength
 global_placement -density $place_density
 
@@ -348,21 +497,22 @@ set port_anchored [dict keys $anchored]
 puts "place: [llength $port_anchored] output stage cells in the port band, [llength $input_buffers] input buffers free"
 
 # Repair slew, capacitance and fanout
-# The band's cells are free while it runs, so that it may resize them, and fixed again for the timing-driven placement.
-foreach inst $port_anchored {
+# The band's cells and the clamps are free while it runs, so that it may resize them, and fixed again for the
+# timing-driven placement.
+foreach inst [concat $port_anchored $clamp_anchored] {
   $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 repair_design
 global_connect
-foreach inst $port_anchored {
+foreach inst [concat $port_anchored $clamp_anchored] {
   $inst setPlacementStatus FIRM
 }
 
 # Place again for timing from the current positions, then legalize
 # The incremental mode skips a design whose cells are all placed, as they are after repair_design.
 global_placement -density $place_density -timing_driven -skip_initial_place
-foreach inst $port_anchored {
+foreach inst [concat $port_anchored $clamp_anchored] {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
