@@ -13,17 +13,12 @@
 # Handed to the incremental global router as new nets on the routed database of run are_top_apb, ten of those nets
 # came back at 98 to 200 um (net5580 at 149.9 um, lane_res_data[53] at 200.6 um; ad hoc run, 2026-12-26).
 #
-# The worst slew, 1.300 ns at u_clamp0.g_bit[125].u_and/A, was also a lane output routed far to its clamp, which the
-# plan puts just outside the lane's pins; its net is one of the detoured ones.
-#
 # This stage therefore:
 # - finds every detoured signal net: one of at most four pins whose routed length exceeds one and a half times its
 #   pins' half perimeter by more than 20 um. A rectilinear Steiner tree of two or three pins is as long as that half
 #   perimeter, and one of four pins at a square's corners one and a half times, so such a length is the router's;
-# - with ECO_CLAMPS=all or slew, moves clamps to their lane pins (below; make passes none, and no clamp moves);
-# - clears the detoured nets and every net of a moved clamp, hands each to the incremental global router as a new
-#   net, and drops its extracted parasitics, so that the repair times it on the placement estimate, as its new route
-#   will run;
+# - clears the detoured nets, hands each to the incremental global router as a new net, and drops its extracted
+#   parasitics, so that the repair times it on the placement estimate, as its new route will run;
 # - repairs slew, capacitance, setup and hold as the earlier passes do, on the extraction of every other net;
 # - hands every net that the repair changed to the router as a new net too, except where a cell only changed its Vt:
 #   ASAP7's Vt flavours of a cell share one layout but the implant, so its wires stay as they are;
@@ -32,9 +27,8 @@
 # - routes the cleared nets in detail, fills, and reports the extracted figures and the renewed detours' lengths.
 
 # ECO_INPUT names the database read, ECO_OUTPUT the database written, ECO_STAGE the prefix of the stage's reports,
-# ECO_MARKERS the earlier pass's marker report, and ECO_CLAMPS is all, slew or none. ECO_STOP=groute ends the stage
-# after the global route, with every net timed on its global route, and writes no database: a judgement before the
-# detailed route, not a result.
+# ECO_MARKERS the earlier pass's marker report. ECO_STOP=groute ends the stage after the global route, with every net
+# timed on its global route, and writes no database: a judgement before the detailed route, not a result.
 
 source $::env(COMMON_DIR)/open.tcl
 source $::env(COMMON_DIR)/corners.tcl
@@ -49,10 +43,6 @@ set eco_output [stage_setting ECO_OUTPUT 6_eco]
 set eco_stage [stage_setting ECO_STAGE 6_eco3]
 set eco_markers [stage_setting ECO_MARKERS 6_eco_drc.rpt]
 set eco_stop [stage_setting ECO_STOP ""]
-set eco_clamps [stage_setting ECO_CLAMPS none]
-if {$eco_clamps ni {all slew none}} {
-  error "eco: ECO_CLAMPS is all, slew or none, not '$eco_clamps'"
-}
 open_corners $::env(BUILD_DIR)/$eco_input.odb
 source $::env(LEVEL_DIR)/cts.tcl
 source $::env(LEVEL_DIR)/route.tcl
@@ -391,150 +381,8 @@ global_route -start_incremental
 set port_count [llength [$block getBTerms]]
 set detoured_names_before [lmap net $detoured {$net getName}]
 
-# Clamps at their lane's pins
-# Every lane output passes an AND clamp in the top, and the plan puts each lane's clamps in the top just outside its
-# pins, so that the boundary holds only wire and the clamp. Placed for their loads instead, the clamps of u_lane0
-# stood 95.8 um from their pins on average, across u_lane1 in the south strip, and those of u_lane2 and u_lane3
-# 111.9 and 213.5 um; and 346 of the 544 clamped outputs reached their clamp through buffers of the always-on top,
-# which a lane's rail switched off leaves with a floating input (database of run are_top_apb, ad hoc count,
-# 2026-12-26). u_lane0's output lane_res_data[53], routed 527 um to its clamp, gave the worst slew, 1.300 ns.
-# With ECO_CLAMPS=all, each clamp whose data input reaches a lane output, directly or through a chain of single-load
-# buffers, takes that output's net itself, the chain's buffers go, and the clamp moves to its pin: just below the
-# lane's south edge, which all its pins face, at the pin's x. The clamp's output then carries the long wire, which the
-# repair buffers in the always-on top. Legalization puts the clamps on the nearest free sites. Run are_top_detour_all
-# did so for 425 clamps and took out 787 buffers, and its detailed route did not converge: 1,907 violations after
-# the eighth iteration, against 1,644 after the first of the route that a pin without access point (DRT-1231)
-# stopped (runs/are_top_detour.rst).
-# With ECO_CLAMPS=slew, a clamp moves only where its lane output's net reaches it directly and is detoured or misses
-# the slew limit at the clamp; chains of buffers stay. Run are_top_detour_slew did so for three clamps of u_lane0 and
-# routed clean, but each moved clamp left the enable net that it shares with 44 others of the south strip, and its
-# own output, running across u_lane1: 83 slew misses after routing, up to 680 ps on those enable pins, and -200.0 ps
-# setup at SS through the clamp of lane_res_data[3] (runs/are_top_detour.rst). With ECO_CLAMPS=none, the setting
-# that make passes, no clamp moves, and a detoured lane output's net is routed anew like any other.
-set slew_violators [dict create]
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::redirectStringEnd]
-foreach line [split $slew_report \n] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - pin_name]} {
-    dict set slew_violators [plain_name $pin_name] 1
-  }
-}
-puts "eco: [dict size $slew_violators] pins over the slew limit"
-set clamp_pattern {u_clamp[0-9]*.g_bit*.u_and}
-set clamp_offset [expr {round(1.0 * $microns)}]
-set clamps_moved 0
-set clamp_buffers_removed 0
-set clamp_renew {}
-set clamp_removed_nets {}
-set unclamped {}
-set unloaded {}
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "are_lane"} {
-    continue
-  }
-  set lane_box [$lane getBBox]
-  foreach pin [$lane getITerms] {
-    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    set lane_net [$pin getNet]
-    set net $lane_net
-    set chain {}
-    set clamp ""
-    while {[llength $chain] < 8} {
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-        break
-      }
-      set load [lindex $loads 0]
-      set cell [$load getInst]
-      if {[string match $clamp_pattern [$cell getName]]} {
-        if {[[$load getMTerm] getName] eq "A"} {
-          set clamp $cell
-        }
-        break
-      }
-      if {![regexp {^BUF} [[$cell getMaster] getName]]} {
-        break
-      }
-      lappend chain $cell
-      set net [[$cell findITerm Y] getNet]
-      if {$net eq "NULL"} {
-        break
-      }
-    }
-    if {$clamp eq ""} {
-      if {[llength [$lane_net getITerms]] + [llength [$lane_net getBTerms]] > 1} {
-        lappend unclamped "[$lane getName]/[[$pin getMTerm] getName]"
-      } else {
-        lappend unloaded "[$lane getName]/[[$pin getMTerm] getName]"
-      }
-      continue
-    }
-    # With ECO_CLAMPS=none no clamp moves, and with ECO_CLAMPS=slew only one on a detoured or slow direct net
-    if {$eco_clamps eq "none"} {
-      continue
-    }
-    if {$eco_clamps eq "slew" && ([llength $chain] || !([lsearch -exact $detoured $lane_net] >= 0 ||
-        [dict exists $slew_violators [plain_name "[$clamp getName]/A"]]))} {
-      continue
-    }
-    # Bypass the chain: the clamp's data input takes the lane pin's net, and the buffers and their nets go
-    if {[llength $chain]} {
-      set data [$clamp findITerm A]
-      $data disconnect
-      foreach buffer $chain {
-        set output_net [[$buffer findITerm Y] getNet]
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            $iterm disconnect
-          }
-        }
-        odb::dbInst_destroy $buffer
-        lappend clamp_removed_nets [$output_net getName]
-        clear_wire $output_net
-        odb::dbNet_destroy $output_net
-        incr clamp_buffers_removed
-      }
-      $data connect $lane_net
-    }
-    # Move the clamp to its pin
-    lassign [pin_xy $pin] pin_x pin_y
-    set clamp_box [$clamp getBBox]
-    set width [expr {[$clamp_box xMax] - [$clamp_box xMin]}]
-    set height [expr {[$clamp_box yMax] - [$clamp_box yMin]}]
-    set x [expr {$pin_x - $width / 2}]
-    set y [expr {[$lane_box yMin] - $clamp_offset - $height}]
-    if {abs($x - [$clamp_box xMin]) + abs($y - [$clamp_box yMin]) > 2 * $clamp_offset} {
-      $clamp setLocation $x $y
-      $clamp setPlacementStatus PLACED
-      incr clamps_moved
-    }
-    # Every net of the clamp is renewed, its enable's too: a net whose pins moved keeps its old extraction, on which
-    # the repair first saw -61.9 ps, and then -690.5 ps after three resizes had it estimated at the new places (ad hoc
-    # run of this stage, 2026-12-26)
-    foreach iterm [$clamp getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        lappend clamp_renew [$net getName]
-      }
-    }
-  }
-}
-puts "eco: $clamps_moved clamps moved to their lane pins, $clamp_buffers_removed buffers between lane pins and clamps removed"
-puts "eco: [llength $unloaded] lane outputs drive nothing: [join $unloaded {, }]"
-if {[llength $unclamped]} {
-  error "eco: [llength $unclamped] lane outputs reach no clamp through single-load buffers: [join $unclamped {, }]"
-}
-
-# Hand the detoured nets and the clamps' nets to the router as new nets, and time them on the placement estimate
-set detoured_names {}
-foreach name [lsort -unique [concat $detoured_names_before $clamp_renew]] {
-  if {$name ni $clamp_removed_nets} {
-    lappend detoured_names $name
-  }
-}
+# Hand the detoured nets to the router as new nets, and time them on the placement estimate
+set detoured_names [lsort -unique $detoured_names_before]
 set renew_names $detoured_names
 set renewed_ports 0
 foreach name $renew_names {
@@ -549,7 +397,7 @@ foreach name $renew_names {
 puts "eco: [llength $renew_names] nets renewed ([llength $detoured] detoured), $renewed_ports of their pins ports"
 # Reading the extraction leaves the renewed nets without parasitics until the repair estimates them, so no figure
 # is reported here: the repair reports its own.
-spef_without $reports/${eco_stage}_before.spef [concat $detoured_names $clamp_removed_nets] $reports/${eco_stage}_kept.spef
+spef_without $reports/${eco_stage}_before.spef $detoured_names $reports/${eco_stage}_kept.spef
 read_extraction $reports/${eco_stage}_kept.spef
 
 # Repair slew, capacitance, setup and hold, hold with the lanes' clock pin uncertainty (see the earlier passes)
@@ -754,7 +602,7 @@ puts "eco: left [join [count_violations] {, }]"
 set lengths [wire_lengths drt $reports/${eco_stage}_lengths_after.csv]
 set total 0.0
 set over 0
-set routed_names [lmap name $detoured_names_before {expr {$name in $clamp_removed_nets ? [continue] : $name}}]
+set routed_names $detoured_names_before
 foreach name $routed_names {
   set net [$block findNet $name]
   set length [dict get $lengths [plain_name $name]]
