@@ -277,19 +277,26 @@ global_route -start_incremental
 # clknet_5_5_0_clk_regs_west with the same 117 guides (ad hoc run on the database of run are_top_gc_eco). A new net
 # leaves its parasitics invalid, and the resizer refuses to start with any left so (EST-0104), so the placement
 # estimate is set again and the extraction read again over it, as before.
+# Each is handed to the router as a new net with the same pins: the new net is made first and takes the pins, and the
+# old one goes after. Destroying a net destroys its ports with it, so the earlier order (destroy, then make and
+# connect) lost the clock port clk when its net was detoured, and the repair that followed crashed in the timer
+# (signal 11 in sta::Search::arrivalsChanged, run are_top_clamps).
 foreach net $detoured_clocks {
   set name [$net getName]
-  set sig_type [$net getSigType]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $sig_type
-  foreach iterm $iterms {
-    $iterm connect $net
+  set renewed [odb::dbNet_create $block "${name}_renewed"]
+  if {$renewed eq "NULL"} {
+    error "eco: cannot create a net beside $name"
   }
-  foreach bterm $bterms {
-    $bterm connect $net
+  $renewed setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm connect $renewed
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $renewed
+  }
+  odb::dbNet_destroy $net
+  if {![$renewed rename $name]} {
+    error "eco: cannot rename the renewed net of $name"
   }
 }
 if {[llength $detoured_clocks]} {
