@@ -90,3 +90,6 @@ are_top_detour_slew,2026-12-27,are_top,third ECO pass ECO_CLAMPS=slew (3 clamps 
 are_top_detour,2026-12-27,are_top,third ECO pass ECO_CLAMPS=none then final and GDS (53 detoured nets renewed; 56 nets routed clean in 31 min; extracted 13 slew misses),39.7,0.0,11.5 (FF; flow constraints),,0 router violations,,,59afc58
 lane_detour,2026-12-26,are_lane,sign-off of the lane of are_lane_apb again (SIGNOFF PASS 27 passed; recorded),178.7,0.0,14.9,,0 DRC markers; 0 routing markers,3016.7,22622,988360a
 top_detour,2026-12-27,are_top,sign-off of are_top_detour with signoff/are_top_eco.toml (SIGNOFF OPEN 29 passed; open: electrical; recorded; frozen and goals PASS; DRC LVS and routing clean; port skew 48.2 ps; IR 1.93%; 13 slew misses),31.6,0.0,14.8,,0 DRC markers; 0 routing markers,7877.9,45524,59afc58
+are_top_clamps,2026-12-27,are_top,clamps fixed at the lane pins in placement then three ECO passes then final and GDS (544 clamps at their pins; pass 3 restarted after DRT-1231; extracted 21 slew misses),27.1,0.0,6.2 (FF; flow constraints),,53 router violations (sign-off reads 1 short),7882.9,52967,4747a92
+lane_clamps,2026-12-27,are_lane,sign-off of the lane of are_lane_apb again (SIGNOFF PASS 27 passed; recorded),178.7,0.0,14.9,,0 DRC markers; 0 routing markers,3016.7,22622,d326641
+top_clamps,2026-12-27,are_top,sign-off of are_top_clamps with signoff/are_top_eco.toml (SIGNOFF FAIL 25 passed; failed: drc with a pending row that nothing failed under; open: routing lvs electrical goals; recorded; frozen PASS; IR 1.93%; 21 slew misses),32.3,0.0,4.1,,DRC clean; 1 short (routing and LVS),7883.0,45524,4747a92

@@ -17,16 +17,16 @@ are_lane,wire_length_um,125842
 are_top,bench_amax_latency_cycles,14
 are_top,bench_cycles,12222
 are_top,bench_elements_per_kcycle,32000
-are_top,cell_area_um2,7877.88
+are_top,cell_area_um2,7882.95
 are_top,core_area_um2,102946
 are_top,die_area_um2,104447
 are_top,excepted_endpoints,1338
 are_top,exceptions,7
-are_top,hold_slack_ns,0.014823
+are_top,hold_slack_ns,0.004103
 are_top,max_delays_ns,11.176
 are_top,period_ns,1.176
-are_top,power_mw,296.766
-are_top,setup_slack_ns,0.031627
+are_top,power_mw,296.921
+are_top,setup_slack_ns,0.032296
 are_top,synth_cells,45524
 are_top,timed_endpoints,64202
-are_top,wire_length_um,526892
+are_top,wire_length_um,529324

@@ -118,6 +118,8 @@ if {$::env(CHECK_LEVEL) eq "are_lane"} {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block damage_buffer_net]
+  # The placement stage sets the net from a lane pin to its clamp dont_touch, which bars the edit
+  [$pin getNet] setDoNotTouch 0
   $data disconnect
   [$buffer findITerm A] connect [$pin getNet]
   [$buffer findITerm Y] connect $net

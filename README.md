@@ -7,68 +7,75 @@ new scale taken from a 16-deep amax history. The lanes are one hardened partitio
 switched supply; the always-on top (`are_top`) keeps the history, the scales and the registers. It is built in ASAP7
 for 850 MHz.
 
-![Routed top level (run are_top_detour): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
+![Routed top level (run are_top_clamps): the L-shaped die, 218.16 um tall in its west arm, with the history macros' two columns open at the channel above u_lane1, the four lanes and the south strip](runs/are_top_route.png)
 
 ## The layout
 
 Both levels are built by `make signoff` from the RTL of commit b6d39d5. The lane is routed with GDS and hand-off
 views. The top stands on the raised floorplan of commit b7a94ac (u_lane1 and u_lane0 17.28 um higher than the south
 arm's lanes, each history column's macros apart at the channel above u_lane1) with the bump array of commit 3c0662a.
+Before global placement, the placement stage puts each lane output's AND clamp in the rows just below its pin, at
+the pin's x, and each lane's clamp enable inverter below its clamps, and marks the net from the pin to the clamp
+dont_touch, so that the boundary holds only wire and the clamp and each lane's enable tree stays in its own rows
+(run are_top_clamps, `runs/are_top_clamps.rst`).
 After detailed routing it goes through three ECO passes on the routed database (`TOP_ECO_PASSES=3`):
 
 - the first two (`flow/top/eco_stage.tcl`) repair slew, capacitance, setup and hold on the extracted route and
   route the changed nets incrementally;
-- the third (`flow/top/eco_detour_stage.tcl`, run are_top_detour, `runs/are_top_detour.rst`) hands every net that
-  the routing stage detoured (53 nets routed 13,270 um for 5,272 um between their pins) to the router as a new net,
-  repairs with those nets on the placement estimate, and routes the changed nets; the detours came back at 7,521 um.
-  Its sign-off configuration, `signoff/are_top_eco.toml`, is the top's with the same limits, a `[frozen]` table
+- the third (`flow/top/eco_detour_stage.tcl`, `runs/are_top_detour.rst`) hands every net that the routing stage
+  detoured to the router as a new net, repairs with those nets on the placement estimate, and routes the changed
+  nets; in this build it renewed 56 nets routed 12,124 um for 5,328 um between their pins, which came back at
+  7,774 um. Its sign-off configuration, `signoff/are_top_eco.toml`, is the top's with the same limits, a `[frozen]` table
   against the second pass's routed database and the pass's own goals (setup and hold met, no router violation).
 
 ## Status
 
-The design is **not signed off**. The figures below are those of this build: run are_top_detour and its sign-off
-top_detour (`runs/are_top_signoff_detour.txt`) for the top, the lane's sign-off lane_detour
-(`runs/are_lane_signoff_detour.txt`), and the own checks run on both (`runs/are_top_detour.rst`).
+The design is **not signed off**. The figures below are those of this build: run are_top_clamps and its sign-off
+top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off lane_clamps
+(`runs/are_lane_signoff_clamps.txt`), and the own checks run on both (`runs/are_top_clamps.rst`).
 
 - **Lane** (`signoff run signoff/are_lane.toml`): **SIGNOFF PASS, 27 passed**.
-- **Top** (`signoff run signoff/are_top_eco.toml`): **SIGNOFF OPEN, 29 passed; open: electrical** (13 slew
-  misses, with its row in `signoff/pending`). Setup, hold, routing, DRC, LVS, IR drop, the frozen check and the
-  third pass's goals pass.
-- **Own checks** on the final netlists and databases: flat timing, scan flush, memory BIST, reset and the
-  four-state power-off run pass. The targets check fails on the top's utilization and on the clamps, and
-  `floorplan-check-top` on the placed top's utilization and clamps. Every self-test passes, each check failing on its
-  damaged input.
+- **Top** (`signoff run signoff/are_top_eco.toml`): **not signed off; open: routing, LVS, electrical and the third
+  pass's goals**, each with its row in `signoff/pending`. The recorded run top_clamps reads **SIGNOFF FAIL, 25
+  passed; failed: drc**, because it was run with a row for DRC under which nothing failed; the DRC deck passed
+  there, and the row was removed after it. Setup and hold pass in every mode at SS, TT and FF; IR drop, the clocks,
+  the frozen check and DRC pass. The open items are one short of a top net onto u_lane1's VSS strap at its west edge
+  (routing, LVS and the goal of no router violation) and 21 slew misses.
+- **Own checks** on the final netlists and databases: scan flush, memory BIST, reset and the four-state power-off
+  run pass, and the clamp items of the targets check and of `floorplan-check-top` pass. Flat timing fails on two
+  hold endpoints at FF (-2.7 and -1.3 ps); the targets check and `floorplan-check-top` fail on the top's
+  utilization. Every self-test passes, each check failing on its damaged input.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | top_detour `bench` |
-| Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | top_detour `bench` |
-| Bench runs on RTL and netlist | all pass | 16 of 16 items on RTL; 24 of 24 on the netlist | top_detour `bench`, `gatesim` |
-| Coverage of lines and branches (top bench) | 90% each | 98.1%, 96.1% | top_detour `coverage` |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | top_detour `mutants` |
-| Lane coverage; mutants (all, control) | 90%; 26 of 30, 14 of 20 | lines 98.7%, branches 98.8%; 26 of 30, 19 of 20 | lane_detour |
-| Lane setup and hold WNS, every mode at SS, TT and FF | at least 0 | setup +178.7 ps, hold +14.9 ps | lane_detour `slack` |
-| Lane routing, DRC, LVS | no marker | clean | lane_detour |
-| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane_detour `ir` |
-| Top setup WNS, func and mbist, at SS / TT / FF | at least 0 | +31.6 / +208.5 / +286.7 ps | top_detour `slack` |
-| Top hold WNS, every mode, at SS / TT / FF | at least 0 | +30.2 / +22.2 / +14.8 ps | top_detour `slack` |
-| Top slew, capacitance, fanout | Liberty's and the SDC's limits | **13 slew misses at SS** (8 at TT, 7 at FF), worst 0.521 ns at `wire10942/A`; capacitance and fanout met | top_detour `electrical` |
-| Top port registers' clock arrival | within 58.8 ps of their mean | within 48.2 ps at SS, 0 of 812 over | top_detour `clocks` |
-| Top routing, DRC, LVS | no marker | clean; clean; clean | top_detour |
-| Top static IR drop at 1x (top share) | 2.0% | VDD 1.84%, VDD_LANE 1.93%, VSS 1.75% | top_detour `ir` |
-| Top power at TT | - | 296.8 mW (macros' power from the figures the specification gives; an estimate) | top_detour `power` |
-| Third ECO pass kept registers, logic, clock tree, pins and outline | unchanged | PASS, 5 of 5 items: 1 cell added (a hold buffer), none removed, resized or moved; 100 nets routed anew | top_detour `frozen` |
-| Flat timing over both levels' final netlists | setup and hold met | PASS: setup +26.0 ps at SS, hold +1.0 ps at FF, every mode | `make flat-timing` |
-| Scan shift through every chain, memory BIST, reset, four-state power-off on the final netlists | pass | PASS (power-off: RTL top with the lanes' netlists 1,057 s, final netlists 1,717 s) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` |
+| Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | top_clamps `bench` |
+| Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | top_clamps `bench` |
+| Bench runs on RTL and netlist | all pass | 16 of 16 items on RTL; 24 of 24 on the netlist | top_clamps `bench`, `gatesim` |
+| Coverage of lines and branches (top bench) | 90% each | PASS, 3 of 3 items (98.1% and 96.1% in top_detour, on the same RTL and bench) | top_clamps `coverage` |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | PASS, 2 of 2 items (30 of 30 and 20 of 20 in top_detour, on the same RTL and bench) | top_clamps `mutants` |
+| Lane coverage; mutants (all, control) | 90%; 26 of 30, 14 of 20 | lines 98.7%, branches 98.8%; 26 of 30, 19 of 20 | lane_clamps |
+| Lane setup and hold WNS, every mode at SS, TT and FF | at least 0 | setup +178.7 ps, hold +14.9 ps | lane_clamps `slack` |
+| Lane routing, DRC, LVS | no marker | clean | lane_clamps |
+| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane_clamps `ir` |
+| Top setup WNS, func and mbist, at SS / TT / FF | at least 0 | +32.3 / +229.4 / +300.5 ps | top_clamps `slack` |
+| Top hold WNS, every mode, at SS / TT / FF | at least 0 | +15.7 / +9.5 / +4.1 ps | top_clamps `slack` |
+| Top slew, capacitance, fanout | Liberty's and the SDC's limits | **21 slew misses at SS** (7 at TT, 6 at FF), worst 0.452 ns at `u_egress.incoming_word[59]/D`, none at a clamp; capacitance and fanout met | top_clamps `electrical` |
+| Top port registers' clock arrival | within 58.8 ps of their mean | PASS, 24 of 24 clock items | top_clamps `clocks` |
+| Top routing, DRC, LVS | no marker | **one short** (net4981 onto u_lane1's VSS strap at (71.3, 50.1) um, on V6 and M6), so routing and LVS open; DRC clean | top_clamps |
+| Top static IR drop at 1x (top share) | 2.0% | VDD 1.76%, VDD_LANE 1.93%, VSS 1.67% | top_clamps `ir` |
+| Top power at TT | - | 296.9 mW (macros' power from the figures the specification gives; an estimate) | top_clamps `power` |
+| Third ECO pass kept registers, logic, clock tree, pins and outline | unchanged | PASS | top_clamps `frozen` |
+| Flat timing over both levels' final netlists | setup and hold met | **FAIL**: hold -2.7 ps and -1.3 ps at FF on two relay flops fed from u_lane3's clamps, every mode; setup +27.7 ps at SS | `make flat-timing` |
+| Scan shift through every chain, memory BIST, reset, four-state power-off on the final netlists | pass | PASS (power-off: RTL top with the lanes' netlists 15 min, final netlists 21 min) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` |
 | Lane utilization (cells and macros over the core) | 54% start | 57.1% (cells 3,064 um2 and macros 2,247 um2 over 9,303 um2) | `make check-targets` |
-| Top free-area utilization (standard cells) | 52% start | **28.3%** (8,012 of 28,347 um2), FAIL | `make check-targets` |
-| SLVT share of cells, engine | at most 35% | 16.2% of cells, 13.0% of area (lane 22.2%, top 5.8%) | `make check-targets` |
+| Top free-area utilization (standard cells) | 52% start | **28.3%** (8,017 of 28,347 um2), FAIL | `make check-targets` |
+| SLVT share of cells, engine | at most 35% | 16.3% of cells, 13.0% of area (lane 22.2%, top 5.9%) | `make check-targets` |
 | Channels between partitions | at most 12 um | 10.85 um widest | `make check-targets` |
 | Pins, layers, macros, scan chains | the plan's | pass: pin edges and layers, routing up to M7, supplies up to M9, macros fixed in mirrored pairs, three top chains and the lanes' chains whole | `make check-targets` |
-| Every lane output straight into its clamp, the clamp at the pin | the plan's | **FAIL**: 198 of 544 lane outputs drive only their clamp, 346 through buffers; 166 of the direct clamps over 15 um from their pin, the farthest 132.4 um | `make check-targets` |
-| Cells | about 119,000 | 125,879 in all levels after synthesis (top 45,524); 53,527 placed in the top, 23,087 in each lane | top_detour |
+| Every lane output straight into its clamp, the clamp at the pin | the plan's | pass: 544 of 544 lane outputs drive only their clamp, the farthest clamp 2.2 um from its pin (1.9 um after placement, `floorplan-check-top`) | `make check-targets` |
+| Cells | about 119,000 | 125,879 in all levels after synthesis (top 45,524); 52,967 placed in the top, 23,087 in each lane | top_clamps, `make check-targets` |
 
 ## What is closed and what is open
 
@@ -80,28 +87,24 @@ project's own checks (`scripts/`: floorplan and targets, flat timing, netlist si
 a bad input.
 
 Open, with their records in `runs/`; the misses of sign-off and of the own checks also stand in `signoff/pending`:
-- **Top slew**: 13 misses at SS (limit 0.32 ns), worst 0.521 ns at `wire10942/A`, then the clamp of u_lane0's
-  output `lane_res_data[3]` at 0.468 ns, `place3715/A` 0.433 ns, `place4334/A` 0.424 ns and the clamps of
-  `lane_res_data[59]`, `[34]` and `[53]` at 0.417, 0.399 and 0.375 ns. The global router still takes 20 of the 53
-  detoured nets round the lanes (147 to 218 um for 74 to 108 um between their pins), among them three of u_lane0's
-  outputs to their clamps in the south strip across u_lane1.
-- **Clamps away from their lanes**: the placement stage places the clamps for their loads. 346 of the 544 clamped lane
-  outputs reach their clamp through 787 buffers of the always-on top, which float while a lane's rail is off, and
-  clamps stand up to 132 um from their pins, where the plan puts them just outside. The targets check fails on both
-  (`isolation/clamp_only`, `isolation/clamp_distance`). Moving every clamp to its pin in the third ECO pass did not
-  route (run are_top_detour_all, 1,907 violations after eight iterations), and moving three of them took their shared
-  enable nets across u_lane1 (run are_top_detour_slew, -200.0 ps); placing the clamps at their pins from the
-  placement stage on has not been tried.
+- **Top short at u_lane1's west edge**: `net4981` lands on V6 and M6 on u_lane1's VSS strap at (71.3, 50.1) um, which
+  opens sign-off's routing, LVS and the third pass's goal of no router violation. The routing stage leaves such a
+  short at that edge in every run on this floorplan; here the first and second ECO passes moved it (M6 obstructions
+  at the markers) but did not clear it, and the third pass's route, restarted after a pin without access point
+  (DRT-1231 at `u_ingress.buffer_offset[21]/D`, whose five nets it then cleared, a clock leaf among them), ended at 53
+  markers by its own router's report and one short by sign-off's. Keeping signal V6 off the lanes' outlines from the
+  routing stage on has not been tried.
+- **Top slew**: 21 misses at SS (limit 0.32 ns), 7 at TT and 6 at FF, worst 0.452 ns at
+  `u_egress.incoming_word[59]/D`; none at a clamp. The third pass left 20 of its 56 renewed nets over the detour
+  limit.
+- **Flat timing hold**: -2.7 ps and -1.3 ps at FF at `u_amax.lmax_relay_set0[112]/D` and `lmax_relay_set1[101]/D`,
+  fed from u_lane3's lane maximum through their clamps, which now stand at the pins with no buffer before them; the
+  top's sign-off, on the lane's timing model, reads hold met (+4.1 ps at FF).
 - **Top utilization**: 28.3% of the free area in standard cells at the end, against the specification's 52% start;
   the strips are sized from track counts, and the congestion asked for more room, not less.
-- **`make signoff` as one command** with three ECO passes has not run in a clean clone: run are_top_detour continued
-  run are_top_apb's build from its second pass, by the make targets that `make signoff` calls.
-- The routing stage leaves a short where a top net drops by a V6 via onto a lane M6 strap at u_lane1's west edge in
-  every run on this floorplan; in this build the first ECO pass cleared it. Keeping signal V6 off the lanes' outlines
-  from the routing stage on has not been tried.
-- A pin without access point (DRT-1231) stops the ECO passes' detailed route now and then
-  (`u_chunk_ctrl.contributions[991]/D` in run are_top_detour_all); the stages clear that cell's nets and route
-  again.
+- **`make signoff` as one command** with three ECO passes has not run in a clean clone: run are_top_clamps was laid
+  out from the floorplan stage on by `make top-final` with the settings of `make signoff`, in three calls (after a
+  makefile change, and after the second pass's crash that commit 4747a92 mends).
 - Synthesis merges the four lanes' relay registers into one set; `(* keep *)` kept only the wires in this Yosys, so
   the relays stand as one copy with buffers to each lane.
 - The bench's isolation probes live in the clamp and clock gate cell models, so they watch only builds with those
@@ -116,10 +119,11 @@ Trials that the flow did not keep are kept in `runs/` as patches, outside the bu
 | Patch | Applies at | Record |
 |---|---|---|
 | `runs/are_top_trials.diff` (placement, floorplan and bump trials) | 6aac735 | `runs/are_top_trials.rst` |
-| `runs/are_top_trial_f.diff` (ingress registers in the lane channel) | 7dc251e, and every later commit so far (the file it patches has not changed since) | `runs/are_top_keepout.rst` |
+| `runs/are_top_trial_f.diff` (ingress registers in the lane channel) | 7dc251e, and every later commit up to 88de8b5 (the file it patches changed at 062411f) | `runs/are_top_keepout.rst` |
 | `runs/are_top_trial_corner.diff`, `are_top_trial_gap.diff`, `are_top_trial_gapcorner.diff` (floorplans) | 6af7df2 | `runs/are_top_corner_trial.rst` |
 | `runs/are_top_bumps_trial.diff` (bump array offsets; a copy of the script, not a git patch) | b7a94ac | `runs/are_top_gc_eco.rst` |
-| `runs/are_top_eco_pass2e.diff` (a V6 obstruction along u_lane1's west edge in the ECO stage) | 3fe7ce3, and every later commit so far (the file it patches has not changed since) | `runs/are_top_eco_pass2.rst` |
+| `runs/are_top_eco_pass2e.diff` (a V6 obstruction along u_lane1's west edge in the ECO stage) | 3fe7ce3, and every later commit up to d326641 (the file it patches changed at 4747a92) | `runs/are_top_eco_pass2.rst` |
+| `runs/are_top_eco_clamps.diff` (the third ECO pass's clamp moves, `ECO_CLAMPS=all` and `slew`, which the clamps placed at their pins no longer need) | d326641 | `runs/are_top_detour.rst`, `runs/are_top_clamps.rst` |
 
 ## RTL freeze
 
