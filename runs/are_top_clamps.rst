@@ -165,7 +165,11 @@ router report and extraction before the run (``runs/are_top_signoff_clamps.txt``
 failed: drc; open: routing, lvs, electrical, goals.** The DRC deck's items passed, and the drc check failed
 only on its row (``nothing fails under the pending row are_top:drc: remove the row``): sign-off's own routing check
 read one short where the third pass's router had reported 53 markers. The drc row was removed after the run, and the
-other rows were rewritten with sign-off's figures, their items unchanged.
+other rows were rewritten with sign-off's figures, their items unchanged. With the rows so corrected, ``signoff run
+signoff/are_top_eco.toml -j 8 --only drc,routing,lvs,goals,electrical --out build/signoff/top_clamps_rows`` (not
+recorded) read **SIGNOFF PARTIAL, 1 passed; open: routing, lvs, electrical, goals**: drc PASS, 3 of 3 items, and no
+check failed; the goals check judged none of its items in that partial run (the slack figures it reads were not
+run), and its row's item, router violations 2, is the one top_clamps read.
 
 =====================================  ==================================================================
 Figure                                 top_clamps
