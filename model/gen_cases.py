@@ -180,6 +180,22 @@ def ready():
                                      masks_for(scenario, E4M3)))
     scenario.in_gaps(0)
     scenario.wait_idle()
+
+    # hold the amax port while the other set drains and refills
+    # The first chunk takes set 0 and leaves, the second takes set 1 and waits on the port, and the third
+    # takes set 0 once it drains, so the chunk behind the stalled offer sits in set 0.
+    scenario.apb_write("PEERS", 1)
+    scenario.out_ready(READY_HIGH)
+    scenario.tx_ready(READY_HIGH)
+    scenario.fabric(FABRIC_FIXED, 40)
+    scenario.send(scenario.chunk(115, 0, E4M3, 1, "burst", 16, [1], masks_for(scenario, E4M3)))
+    scenario.wait_tx()
+    scenario.tx_ready(READY_LOW)
+    for tensor, fmt in [(116, E5M2), (117, E4M3)]:
+        scenario.send(scenario.chunk(tensor, 0, fmt, 1, "burst", 16, [-2], masks_for(scenario, fmt)))
+    scenario.pause(60)
+    scenario.tx_ready(READY_HIGH)
+    scenario.wait_idle()
     scenario.read_counters()
     return scenario
 
@@ -389,6 +405,31 @@ def power():
         scenario.pause(120)
         scenario.out_ready(READY_HIGH)
         scenario.wait_idle()
+    scenario.read_counters()
+
+    # fill the request queue with lost requests over two power-downs
+    # The fabric holds every return, so each power-down leaves both sets' requests queued as lost.
+    scenario.fabric(FABRIC_HOLD)
+    for index in range(4):
+        fmt = E5M2 if index % 2 else E4M3
+        scenario.send(scenario.chunk(11, index, fmt, 1, "burst", 16, [index - 1], masks_for(scenario, fmt)))
+        if index % 2:
+            scenario.wait_tx()
+            scenario.power_down()
+            scenario.power_up()
+
+    # hold two completed chunks back while the queue is full, then return the lost requests
+    # The amax port is held low too, since the model takes a request only when it can be sent. The first lost
+    # return frees an entry, and the older chunk then waits on the port with the newer one behind it.
+    scenario.tx_ready(READY_LOW)
+    for index, fmt in [(4, E4M3), (5, E5M2)]:
+        scenario.send(scenario.chunk(11, index, fmt, 1, "burst", 16, [2 - index], masks_for(scenario, fmt)))
+    scenario.pause(40)
+    scenario.expect_tx()
+    scenario.fabric(FABRIC_FIXED, 0)
+    scenario.pause(60)
+    scenario.tx_ready(READY_HIGH)
+    scenario.wait_idle()
     scenario.read_counters()
 
     # the sustained test after power-up

@@ -182,3 +182,9 @@ output_pct = [0, 50]
 name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
 input_pct = [0, 20]
 output_pct = [0, 20]
+
+# Faults the bench must catch
+[[fault]]
+name = "amax_pending_pop"
+patch = "tests/faults/amax_pending_pop.patch"
+fails = "bench"
