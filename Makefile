@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export PYTHON
 
-.PHONY: all test model-check unit function floorplan-check floorplan-check-top floorplan-selftest clean
+.PHONY: all test model-check unit function floorplan-check floorplan-check-top floorplan-selftest wire-rules-selftest clean
 
 all: test
 
@@ -32,6 +32,10 @@ unit:
 	tests/unit/top_units.sh
 	tests/unit/top_smoke.sh
 
+# own wire rules deck on legal and broken shapes
+wire-rules-selftest:
+	$(PYTHON) tests/drc/wire_rules_selftest.py
+
 # floorplan and scan targets on the placed lane, and the check on a damaged copy
 floorplan-check: lane-place
 	CHECK_LEVEL=are_lane CHECK_ODB=build/lane/3_place.odb CHECK_SETTINGS="flow/lane/settings.tcl flow/lane/floorplan.tcl" \
@@ -49,7 +53,7 @@ test:
 # Full sign-off from a clean checkout
 # The lane is built to GDS and its views, which the top's stages then read, and the top to GDS; the ECO stages run on
 # the way. Both sign-off runs and every own check run even after a failure, and the target fails at the end if any did.
-SIGNOFF_CHECKS ?= floorplan-check floorplan-check-top flat-timing flat-timing-selftest check-targets \
+SIGNOFF_CHECKS ?= wire-rules-selftest floorplan-check floorplan-check-top flat-timing flat-timing-selftest check-targets \
   check-targets-selftest check-scan check-scan-selftest check-poweroff check-poweroff-selftest check-mbist-netlist \
   check-xreset check-xreset-selftest
 # The top is built with 20 iterations of detailed routing, the ECO stage with its repair, a second ECO pass on the

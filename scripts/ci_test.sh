@@ -37,7 +37,8 @@ signoff_step() {
 
 step model make model-check
 step unit make unit
-step function signoff_step build/ci/function.log signoff/are_top.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step wire-rules make wire-rules-selftest
+step function signoff_step build/ci/function.log signoff/are_top.toml -j "$JOBS" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function
 step lane-place make lane-place
 step lane-early signoff_step build/ci/lane_early.log signoff/are_lane.toml -j "$JOBS" --early build/lane/3_place.odb --out build/signoff/ci_lane_early
 step top-synth make top-synth

@@ -6,6 +6,13 @@ synth = "build/lane/synth/1_2_yosys.v"
 odb = "build/lane/final.odb"
 gds = "build/lane/final.gds"
 
+# Wire rules of the kit over the whole die
+# The kit's deck runs on a sample of a large die's windows, and its M1 to M3 and M8 to M9 spacing rules drop
+# every pair that touches a line end. This deck judges bends on M4 to M7 and the spacing of each facing pair of
+# edges by both edges' lengths, everywhere.
+[decks]
+own = ["signoff/decks/wire_rules.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/are_lane.sdc"]

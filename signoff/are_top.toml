@@ -12,6 +12,13 @@ synth = "build/top/synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
+# Wire rules of the kit over the whole die
+# The kit's deck runs on a sample of a large die's windows, and its M1 to M3 and M8 to M9 spacing rules drop
+# every pair that touches a line end. This deck judges bends on M4 to M7 and the spacing of each facing pair of
+# edges by both edges' lengths, everywhere.
+[decks]
+own = ["signoff/decks/wire_rules.drc"]
+
 # Modes
 # The SDC takes the mode from SIGNOFF_MODE; its drivers stay in, since no timing view of the top is written here.
 [[mode]]
