@@ -34,7 +34,10 @@ The design is **not signed off**. The figures below are those of this build: run
 top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off lane_clamps
 (`runs/are_lane_signoff_clamps.txt`), and the own checks run on both (`runs/are_top_clamps.rst`).
 
-- **Lane** (`signoff run signoff/are_lane.toml`): **SIGNOFF PASS, 27 passed**.
+- **Lane** (`signoff run signoff/are_lane.toml`, sign-off lane_wire_rules on the lane rebuilt from an empty build
+  folder, `runs/are_lane_signoff_wire_rules.txt`): **SIGNOFF OPEN, 26 passed; open: drc**. The own wire rules deck
+  finds 2,562 M3 tip-to-side gaps of 21 nm (M3.S.2, limit 25 nm), each between a routed M3 wire and the 34 nm edge
+  of a supply via stack's M3 pad. Every other figure equals the earlier recorded run.
 - **Top** (`signoff run signoff/are_top_eco.toml`): **not signed off; open: routing, LVS, electrical and the third
   pass's goals**, each with its row in `signoff/pending`. The recorded run top_clamps reads **SIGNOFF FAIL, 25
   passed; failed: drc**, because it was run with a row for DRC under which nothing failed; the DRC deck passed
@@ -44,7 +47,7 @@ top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off 
 - **Own checks** on the final netlists and databases: scan flush, memory BIST, reset and the four-state power-off
   run pass, and the clamp items of the targets check and of `floorplan-check-top` pass. Flat timing fails on two
   hold endpoints at FF (-2.7 and -1.3 ps); the targets check and `floorplan-check-top` fail on the top's
-  utilization. Every self-test passes, each check failing on its damaged input.
+  utilization. Every self-test passes, each check failing on its damaged input, and so does `make wire-rules-selftest`.
 
 ## Targets and results
 
@@ -53,11 +56,12 @@ top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off 
 | Sustained throughput (`FIGURE elements_per_kcycle`) | at least 31,900 | 32,000 | top_clamps `bench` |
 | Global amax to first output (`FIGURE amax_latency_cycles`) | at most 15 | 14 | top_clamps `bench` |
 | Bench runs on RTL and netlist | all pass | 16 of 16 items on RTL; 24 of 24 on the netlist | top_clamps `bench`, `gatesim` |
-| Coverage of lines and branches (top bench) | 90% each | PASS, 3 of 3 items (98.1% and 96.1% in top_detour, on the same RTL and bench) | top_clamps `coverage` |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | PASS, 2 of 2 items (30 of 30 and 20 of 20 in top_detour, on the same RTL and bench) | top_clamps `mutants` |
+| Coverage of lines and branches (top bench) | 90% each | lines 98.1%, branches 97.0% | function_faults (`signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants,faults`, CI's function step, on the bench of commit 83a697a) |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same run |
+| Listed faults caught (sign-off's `faults`) | every one | 1 of 1: the pending-offer mutant of `rtl/are_amax.sv` line 202 fails `test=ready,seed=2` (`tests/faults/amax_pending_pop.patch`) | the same run, and CI |
 | Lane coverage; mutants (all, control) | 90%; 26 of 30, 14 of 20 | lines 98.7%, branches 98.8%; 26 of 30, 19 of 20 | lane_clamps |
 | Lane setup and hold WNS, every mode at SS, TT and FF | at least 0 | setup +178.7 ps, hold +14.9 ps | lane_clamps `slack` |
-| Lane routing, DRC, LVS | no marker | clean | lane_clamps |
+| Lane routing, DRC, LVS | no marker | routing, LVS and the kit's deck (36 of 112 windows) clean; **own wire rules deck (whole die): 2,562 M3.S.2 markers**, all 21 nm from supply via stack pads | lane_wire_rules |
 | Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane_clamps `ir` |
 | Top setup WNS, func and mbist, at SS / TT / FF | at least 0 | +32.3 / +229.4 / +300.5 ps | top_clamps `slack` |
 | Top hold WNS, every mode, at SS / TT / FF | at least 0 | +15.7 / +9.5 / +4.1 ps | top_clamps `slack` |
@@ -93,7 +97,20 @@ Open, with their records in `runs/`; the misses of sign-off and of the own check
   at the markers) but did not clear it, and the third pass's route, restarted after a pin without access point
   (DRT-1231 at `u_ingress.buffer_offset[21]/D`, whose five nets it then cleared, a clock leaf among them), ended at 53
   markers by its own router's report and one short by sign-off's. Keeping signal V6 off the lanes' outlines from the
-  routing stage on has not been tried.
+  routing stage on has not been tried. Such a short is also an M6 bend (M6.AUX.3), where the wire meets the strap sideways: on the
+  routing stage's database of run are_top_wire_rules, the own wire rules deck marks the two shorts there at
+  x = 71.28 um (y = 91.01 and 112.19 um). The kit's deck sees such a bend only where sign-off's sample of windows
+  falls.
+- **M3 tip-to-side gaps at the supply via stacks** (M3.S.2, both levels): every via stack of the grid from the M2
+  rails upward (`VIA23_1_3_36_36`) has an M3 pad 34 nm tall, and the router keeps a signal M3 wire only the
+  technology LEF's 18 nm from its 34 nm edge, which the design rule manual's tip-to-side rule needs at 25 nm. The own
+  deck finds 2,562 such gaps of 21 nm in the lane (sign-off lane_wire_rules) and 2,565 more in the top's own grid
+  (on the top's routing-stage database of run are_top_wire_rules). Not tried: a via stack whose M3 pad is over
+  36 nm tall, or an M3 keep-out of 25 nm around each pad for the router.
+- **Kit rules outside sign-off's windows**: sign-off's drc check runs the kit's deck on 36 of the lane's 112 windows
+  of 10 um and on a sample of the top's. The own deck covers the bend and the M2, M3, M8 and M9 spacing rules on the
+  whole die, and the router's own check covers the technology LEF's rules; every other rule of the kit's deck is
+  judged only where the sample falls.
 - **Top slew**: 21 misses at SS (limit 0.32 ns), 7 at TT and 6 at FF, worst 0.452 ns at
   `u_egress.incoming_word[59]/D`; none at a clamp. The third pass left 20 of its 56 renewed nets over the detour
   limit.
@@ -132,8 +149,9 @@ from a report, a review or a failing test, named in its commit. CI runs sign-off
 
 ## Using the repository
 
-The test command is `make test`, which runs what CI runs: the model's known answers, the unit benches, sign-off's
-function checks on the RTL (lock, design, bench, coverage, mutants), the lane's flow through global placement, the early
+The test command is `make test`, which runs what CI runs: the model's known answers, the unit benches, the wire
+rules deck's self-test, sign-off's function checks on the RTL (lock, design, bench, coverage, mutants, and the
+listed faults, each planted in a copy), the lane's flow through global placement, the early
 sign-off of both levels, and the floorplan and scan check with its self-test on a damaged database. It ends with a
 line `ci: N passed, N failed`.
 
@@ -149,6 +167,7 @@ line `ci: N passed, N failed`.
 | `make signoff` | every level from a clean checkout to GDS with the three ECO passes, both sign-off runs (the top's with `signoff/are_top_eco.toml`), then the own checks |
 | `make check-scan`, `check-poweroff`, `check-mbist-netlist`, `check-xreset` | the project's own netlist simulations |
 | `make floorplan-check` | floorplan and scan targets on the placed lane |
+| `make wire-rules-selftest` | the own wire rules deck (`signoff/decks/wire_rules.drc`) on legal shapes at each rule's limit and on one broken case per rule |
 
 Each stage of both levels keeps a digest of its inputs (scripts, constraints, views, settings such as
 `TOP_ROUTE_ITERATIONS` and `TOP_ECO_REPAIR`, and the stage before it) in the build folder's `digest/`, and runs
@@ -168,9 +187,9 @@ built-in slang reader, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, 
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench, own macro and cell models |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | bench vectors (`cases/`) and unit benches (`unit/`) |
+| `tests/` | bench vectors (`cases/`), unit benches (`unit/`), the wire rules deck's self-test (`drc/`) and the faults that sign-off plants (`faults/`) |
 | `sdc/`, `upf/` | constraints by level and mode, power intent |
 | `flow/` | synthesis settings and the project's Tcl stages for both levels |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits and the own DRC deck (`decks/`) |
 | `runs/` | the table of runs (`runs.csv`), run records and pictures; `runs/probes/`, the ad hoc database counts that records cite |
 | `scripts/` | the CI sequence and the floorplan and scan check |
