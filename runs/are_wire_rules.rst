@@ -3,8 +3,11 @@ Wire rules over the whole die, and the amax offer queue in the bench
 
 Runs of 2026-12-27, on the RTL of commit b6d39d5. Both levels were laid out anew from an empty build folder with the
 flow of commit 0c9bf1b, which the commits of this record do not change: ``make lane-views``, then ``make top-final
-TOP_LANE_VIEWS=/work/main/build/lane/views TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=3`` and ``make
-top-sources`` (run are_top_wire_rules).
+TOP_LANE_VIEWS=/work/main/build/lane/views TOP_ROUTE_ITERATIONS=20 TOP_ECO_REPAIR=1 TOP_ECO_PASSES=3`` (run
+are_top_wire_rules). The lane was rebuilt in 59 minutes. The top's routing stage repeated run are_top_clamps's
+(12,909 violations after iteration 0, then 892, 396 and 4 at the end), but its ECO passes ran slower than in that
+run and had not finished when the session ended, so the top has no final GDS of this build and no top sign-off
+ran with the own deck.
 
 What sign-off did not measure
 -----------------------------

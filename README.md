@@ -43,7 +43,11 @@ top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off 
   passed; failed: drc**, because it was run with a row for DRC under which nothing failed; the DRC deck passed
   there, and the row was removed after it. Setup and hold pass in every mode at SS, TT and FF; IR drop, the clocks,
   the frozen check and DRC pass. The open items are one short of a top net onto u_lane1's VSS strap at its west edge
-  (routing, LVS and the goal of no router violation) and 21 slew misses.
+  (routing, LVS and the goal of no router violation) and 21 slew misses. The own wire rules deck has not run in a
+  top sign-off yet. On the routing stage's database of run are_top_wire_rules, a rebuild from an empty build folder
+  that repeats run are_top_clamps's routing, it finds 2,565 M3.S.2 gaps in the top's grid and 2,562 in the lane's
+  cell, and 4 M6.AUX.3 corners at the shorts on u_lane1's west edge, so its two items stand as pending rows; that
+  rebuild's ECO passes did not finish within the session.
 - **Own checks** on the final netlists and databases: scan flush, memory BIST, reset and the four-state power-off
   run pass, and the clamp items of the targets check and of `floorplan-check-top` pass. Flat timing fails on two
   hold endpoints at FF (-2.7 and -1.3 ps); the targets check and `floorplan-check-top` fail on the top's
