@@ -88,7 +88,7 @@ endef
 LANE_COMMON := flow/common/open.tcl flow/lane/settings.tcl
 $(eval $(call lane_digest,synth,$(LANE_ORFS) $(LANE_VT),$(LANE_RTL) $(LANE_CONFIG) sdc/are_lane.sdc))
 $(eval $(call lane_digest,floorplan,$(LANE_STAGE_ENV),$(LANE_DIGEST)/synth.sha256 $(LANE_COMMON) flow/common/floorplan.tcl flow/lane/floorplan.tcl sdc/are_lane.sdc))
-$(eval $(call lane_digest,pdn,$(LANE_STAGE_ENV),$(LANE_DIGEST)/floorplan.sha256 $(LANE_COMMON) flow/common/pdn.tcl flow/lane/pdn.tcl))
+$(eval $(call lane_digest,pdn,$(LANE_STAGE_ENV),$(LANE_DIGEST)/floorplan.sha256 $(LANE_COMMON) flow/common/pdn.tcl flow/common/supply_pads.tcl flow/lane/pdn.tcl))
 $(eval $(call lane_digest,scan,$(LANE_STAGE_ENV),$(LANE_DIGEST)/pdn.sha256 $(LANE_COMMON) flow/common/scan.tcl))
 $(eval $(call lane_digest,place,$(LANE_STAGE_ENV),$(LANE_DIGEST)/scan.sha256 $(LANE_COMMON) flow/common/place.tcl flow/lane/place.tcl sdc/are_lane.sdc))
 $(eval $(call lane_digest,cts,$(LANE_ROUTE_ENV),$(LANE_DIGEST)/place.sha256 $(LANE_COMMON) flow/common/corners.tcl flow/common/cts.tcl flow/lane/cts.tcl sdc/are_lane.sdc))

@@ -11,8 +11,9 @@ TOP_ORFS_WORK = $(TOP_BUILD)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS_WORK)/results/asap7/are_top/base
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_OPENROAD = openroad -threads 4 -no_init -exit
-# Detailed routing is most of the top's run and scales with threads; the count stays pinned so runs repeat.
-TOP_ROUTE_OPENROAD = openroad -threads 8 -no_init -exit
+# Detailed routing is most of the top's run and scales with threads; the count stays pinned so runs repeat. The top
+# routes while nothing else of size runs, so its routing stages take 12 of the machine's 15 cores.
+TOP_ROUTE_OPENROAD = openroad -threads 12 -no_init -exit
 TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
 
 # Views read by the top's stages
@@ -66,7 +67,7 @@ $(eval $(call top_digest,floorplan,$(TOP_STAGE_ENV) NETLIST=$(TOP_BUILD)/synth.v
   $(TOP_COMMON) flow/top/floorplan_stage.tcl flow/top/floorplan.tcl sdc/are_top.sdc \
   $(TOP_LANE_VIEWS)/are_lane.lef $(TOP_LANE_VIEWS)/are_lane_slow.lib))
 $(eval $(call top_digest,pdn,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/floorplan.sha256 $(TOP_COMMON) \
-  flow/top/pdn_stage.tcl flow/top/pdn.tcl flow/top/bumps.tcl sdc/are_top.sdc))
+  flow/top/pdn_stage.tcl flow/common/supply_pads.tcl flow/top/pdn.tcl flow/top/bumps.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,scan,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/pdn.sha256 $(TOP_COMMON) \
   flow/top/scan.tcl sdc/are_top.sdc))
 $(eval $(call top_digest,place,$(TOP_STAGE_ENV) $(TOP_OPENROAD),$(TOP_DIGEST)/scan.sha256 $(TOP_COMMON) \

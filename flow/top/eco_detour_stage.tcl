@@ -400,11 +400,10 @@ puts "eco: [llength $renew_names] nets renewed ([llength $detoured] detoured), $
 spef_without $reports/${eco_stage}_before.spef $detoured_names $reports/${eco_stage}_kept.spef
 read_extraction $reports/${eco_stage}_kept.spef
 
-# Repair slew, capacitance, setup and hold, hold with the lanes' clock pin uncertainty (see the earlier passes)
+# Repair slew, capacitance, setup and hold, hold with the lanes' hold uncertainty (see the earlier passes)
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
-set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == are_lane"] -filter "name == clk"]
-set_clock_uncertainty -hold $lane_hold_uncertainty $lane_clock_pins
+set lane_clock_pins [set_lane_hold_uncertainty]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 unset_clock_uncertainty -hold $lane_clock_pins
 report_corners "eco after repair, changed nets on the placement estimate"

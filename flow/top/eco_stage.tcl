@@ -13,7 +13,7 @@
 #   it then clears every signal wire (run are_top_eco3, stopped after 2 hours in the router). The session's log is no
 #   help here: the error line reaches it only as the session ends;
 # - the nets of the routing stage's remaining markers are routed again with the repairs' nets;
-# - hold is repaired with the lanes' clock pin uncertainty of the repair at global route, taken off again before the
+# - hold is repaired with the lanes' hold uncertainty of the repair at global route, taken off again before the
 #   figures are reported.
 #
 # ECO_REPAIR=0 (make's TOP_ECO_REPAIR) leaves the repair out and keeps the filled routed database.
@@ -307,12 +307,12 @@ if {[llength $detoured_clocks]} {
 }
 
 # Repair slew, capacitance, setup and hold
-# Hold is repaired with the uncertainty at the lanes' clock pins of the repair at global route, since the lanes'
-# timing model hides some of their hold (flow/top/cts.tcl); it is taken off before anything is reported.
+# Hold is repaired with the uncertainty of the repair at global route, at the lanes' clock pins and at the registers
+# that the lanes' outputs reach, since the lanes' timing model hides some of their hold on both sides
+# (flow/top/cts.tcl); it is taken off before anything is reported.
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -verbose
-set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == are_lane"] -filter "name == clk"]
-set_clock_uncertainty -hold $lane_hold_uncertainty $lane_clock_pins
+set lane_clock_pins [set_lane_hold_uncertainty]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 unset_clock_uncertainty -hold $lane_clock_pins
 

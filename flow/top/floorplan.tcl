@@ -229,6 +229,35 @@ foreach index {0 1 2 3} {
 }
 puts "top: $keepouts routing keep-outs of $lane_keepout um along the lanes' edges on $keepout_layers"
 
+# Keep the top's M6 and V6 clear of the lanes' strap ends
+# Each lane's M6 supply straps end at its west and east edges. The global route's gcells are 0.57 um wide (the
+# guides of run are_top_wire_rules) and need not line up with a lane's edge: u_lane1's west edge at x = 71.28 um lies
+# 30 nm inside the gcell from 71.25 to 71.82 um, the router counted that gcell's M6 tracks as free, changed from M6
+# to M7 in it, and detailed routing put the M6 end and its V6 inside the lane, on its strap. Every route of this
+# floorplan left such a short at x = 71.28 um (runs are_top_clamps and are_top_wire_rules), and the ECO passes moved
+# it without clearing it. A keep-out on M6 and V6 of two gcells and more outside each lane's west and east edges
+# leaves no free M6 in a gcell that a lane's edge crosses, nor in the gcell beside it, so a top net changes layer
+# at least one gcell clear of the lane. M2 to M5, where the nets from the west strip climb, and M7 stay open.
+set strap_keepout 1.2
+set strap_keepout_layers {M6 V6}
+set strap_keepouts 0
+set die_x_max [[$block getDieArea] xMax]
+foreach index {0 1 2 3} {
+  set x0 [ord::microns_to_dbu $lane_x($index)]
+  set y0 [ord::microns_to_dbu $lane_y($index)]
+  set x1 [expr {$x0 + [ord::microns_to_dbu $lane_width]}]
+  set y1 [expr {$y0 + [ord::microns_to_dbu $lane_height]}]
+  set width [ord::microns_to_dbu $strap_keepout]
+  foreach box [list [list [expr {max(0, $x0 - $width)}] $y0 $x0 $y1] [list $x1 $y0 [expr {min($die_x_max, $x1 + $width)}] $y1]] {
+    lassign $box bx0 by0 bx1 by1
+    foreach layer_name $strap_keepout_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] $bx0 $by0 $bx1 $by1
+      incr strap_keepouts
+    }
+  }
+}
+puts "top: $strap_keepouts keep-outs of $strap_keepout um beside the lanes' strap ends on $strap_keepout_layers"
+
 # Place the history macros in two columns
 # The west column is mirrored and the east one not, so the pins of all four face the channel between them, where the
 # history datapath sits. The columns stand at the north end of the west strip, flush with the core's top less the row

@@ -7,6 +7,10 @@ open_stage $::env(BUILD_DIR)/2_floorplan.odb
 source $::env(LEVEL_DIR)/pdn.tcl
 pdngen
 
+# Stretch the supply via pads whose sides the wire rules take for line ends
+source $::env(COMMON_DIR)/supply_pads.tcl
+square_supply_pads $supply_nets
+
 # Feed it at the bumps
 # The pads are pins on the straps that pdngen has just drawn, so they come between the grid and its check.
 source $::env(LEVEL_DIR)/bumps.tcl

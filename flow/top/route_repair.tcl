@@ -28,7 +28,7 @@ source $::env(LEVEL_DIR)/cts.tcl
 source $::env(LEVEL_DIR)/route.tcl
 set ::clock_tree_built 1
 read_constraints
-set_clock_uncertainty -hold $lane_hold_uncertainty [get_pins -of_objects [get_cells -filter "ref_name == are_lane"] -filter "name == clk"]
+set_lane_hold_uncertainty
 set_wire_rc -clock -layer $clock_wire_layer
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
