@@ -95,3 +95,4 @@ lane_clamps,2026-12-27,are_lane,sign-off of the lane of are_lane_apb again (SIGN
 top_clamps,2026-12-27,are_top,sign-off of are_top_clamps with signoff/are_top_eco.toml (SIGNOFF FAIL 25 passed; failed: drc with a pending row that nothing failed under; open: routing lvs electrical goals; recorded; frozen PASS; IR 1.93%; 21 slew misses),32.3,0.0,4.1,,DRC clean; 1 short (routing and LVS),7883.0,45524,4747a92
 lane_wire_rules,2026-12-27,are_lane,sign-off of the lane rebuilt from an empty build folder by make lane-views (SIGNOFF OPEN 26 passed; open: drc on the own deck's 2562 M3.S.2 markers; recorded),178.7,0.0,14.9,,0 kit-deck markers on 36 of 112 windows; 2562 own-deck markers; 0 routing markers,3016.7,22622,09703e5
 are_top_wire_rules,2026-12-27,are_top,rebuild from an empty build folder with the settings of make signoff; routing stage as in run are_top_clamps (12909 violations after iteration 0 and 4 at the end); own deck on its GDS streamed outside the build folder: 2565 M3.S.2 in the top's cell and 2562 in the lane's and 4 M6.AUX.3 at the two shorts on u_lane1's west edge; ECO passes not finished in the session,,,,,4 router violations,,,0c9bf1b
+lane_pads,2026-12-28,are_lane,sign-off of the lane laid out again from its power grid stage by make lane-views with the supply via pads stretched on M3 (SIGNOFF PASS 27 passed; recorded; own deck on the whole die: no marker),183.3,0.0,15.0,,0 kit-deck markers on 36 of 112 windows; 0 own-deck markers; 0 routing markers,3016.6,22622,4e79910
