@@ -18,42 +18,49 @@ Before global placement, the placement stage puts each lane output's AND clamp i
 the pin's x, and each lane's clamp enable inverter below its clamps, and marks the net from the pin to the clamp
 dont_touch, so that the boundary holds only wire and the clamp and each lane's enable tree stays in its own rows
 (run are_top_clamps, `runs/are_top_clamps.rst`).
+In both levels' power grids, each M3 pad of the via stacks from the M2 rails to the M5 straps is stretched to 38 nm
+across the rail (`flow/common/supply_pads.tcl`), so that none of its edges is a line end under the M3 spacing rules.
+The top keeps its M6 and V6 1.2 um clear of the lanes' west and east edges, where their M6 straps end, and closes on
+M2 to M6 the sliver of each global route gcell that a lane's side edge crosses, so that no route changes layer inside
+a lane's edge (`runs/are_top_pads.rst`). Its repair puts the hold uncertainty that the lanes' timing model needs on
+both sides of a lane's edge: at the lanes' clock pins and at the 540 registers that lane outputs reach.
 After detailed routing it goes through three ECO passes on the routed database (`TOP_ECO_PASSES=3`):
 
 - the first two (`flow/top/eco_stage.tcl`) repair slew, capacitance, setup and hold on the extracted route and
   route the changed nets incrementally;
 - the third (`flow/top/eco_detour_stage.tcl`, `runs/are_top_detour.rst`) hands every net that the routing stage
   detoured to the router as a new net, repairs with those nets on the placement estimate, and routes the changed
-  nets; in this build it renewed 56 nets routed 12,124 um for 5,328 um between their pins, which came back at
-  7,774 um. Its sign-off configuration, `signoff/are_top_eco.toml`, is the top's with the same limits, a `[frozen]` table
+  nets; in run are_top_clamps it renewed 56 nets routed 12,124 um for 5,328 um between their pins, which came back
+  at 7,774 um. Its sign-off configuration, `signoff/are_top_eco.toml`, is the top's with the same limits, a `[frozen]` table
   against the second pass's routed database and the pass's own goals (setup and hold met, no router violation).
 
 ## Status
 
-The design is **not signed off**. The figures below are those of this build: run are_top_clamps and its sign-off
-top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off lane_clamps
-(`runs/are_lane_signoff_clamps.txt`), and the own checks run on both (`runs/are_top_clamps.rst`).
+The design is **not signed off**.
 
-- **Lane** (`signoff run signoff/are_lane.toml`, sign-off lane_wire_rules on the lane rebuilt from an empty build
-  folder, `runs/are_lane_signoff_wire_rules.txt`): **SIGNOFF OPEN, 26 passed; open: drc**. The own wire rules deck
-  finds 2,562 M3 tip-to-side gaps of 21 nm (M3.S.2, limit 25 nm), each between a routed M3 wire and the 34 nm edge
-  of a supply via stack's M3 pad. Every other figure equals the earlier recorded run.
-- **Top** (`signoff run signoff/are_top_eco.toml`): **not signed off; open: routing, LVS, electrical and the third
-  pass's goals**, each with its row in `signoff/pending`. The recorded run top_clamps reads **SIGNOFF FAIL, 25
-  passed; failed: drc**, because it was run with a row for DRC under which nothing failed; the DRC deck passed
-  there, and the row was removed after it. Setup and hold pass in every mode at SS, TT and FF; IR drop, the clocks,
-  the frozen check and DRC pass. The open items are one short of a top net onto u_lane1's VSS strap at its west edge
-  (routing, LVS and the goal of no router violation) and 21 slew misses. The own wire rules deck has not run in a
-  top sign-off yet. On the routing stage's database of run are_top_wire_rules, a rebuild from an empty build folder
-  that repeats run are_top_clamps's routing, it finds 2,565 M3.S.2 gaps in the top's grid and 2,562 in the lane's
-  cell, and 4 M6.AUX.3 corners at the shorts on u_lane1's west edge, so its two items stand as pending rows; that
-  rebuild's ECO passes did not finish within the session.
-- **Own checks** on the final netlists and databases: scan flush, memory BIST, reset and the four-state power-off
-  run pass, and the clamp items of the targets check and of `floorplan-check-top` pass. Flat timing fails on two
-  hold endpoints at FF (-2.7 and -1.3 ps); the targets check and `floorplan-check-top` fail on the top's
-  utilization. Every self-test passes, each check failing on its damaged input, and so does `make wire-rules-selftest`.
+- **Lane** (`signoff run signoff/are_lane.toml`, sign-off lane_pads, `runs/are_lane_signoff_pads.txt`): **SIGNOFF
+  PASS, 27 passed**, on the lane laid out by the flow of commit 4e79910. The own wire rules deck finds no marker on
+  the whole die. `make flat-timing-lane` and `make floorplan-check` pass.
+- **Top**: the flow of commit 90064a4 (stretched supply pads, the M6 and V6 keep-out at the lanes' strap ends, the
+  closed edge gcells, hold uncertainty out of the lanes) has laid the top out through its routing stage (run
+  are_top_pads, `runs/are_top_pads.rst`): detailed routing ended at 0 violations, and the own deck finds no marker on
+  that stage's database streamed to GDS. Its three ECO passes had not finished when this was written, so this layout
+  has no final GDS, no top sign-off, no flat timing and no own checks yet. The figures of the top in the table below
+  are those of the last top that was signed off, run are_top_clamps (sign-off top_clamps,
+  `runs/are_top_signoff_clamps.txt`), laid out by the flow of commit 4747a92, which left one short at u_lane1's west
+  edge, 21 slew misses at SS and flat-timing hold misses at FF; its pending rows in `signoff/pending` stand until a
+  sign-off of the new layout.
+- **Own checks** on the final netlists and databases of run are_top_clamps: scan flush, memory BIST, reset and the
+  four-state power-off run pass, and the clamp items of the targets check and of `floorplan-check-top` pass. Flat
+  timing fails on two hold endpoints at FF (-2.7 and -1.3 ps); the targets check and `floorplan-check-top` fail on
+  the top's utilization. Every self-test passes, each check failing on its damaged input, and so does
+  `make wire-rules-selftest`.
 
 ## Targets and results
+
+The top's rows name run are_top_clamps (sign-off top_clamps), the last top laid out to GDS and signed off, by the
+flow of commit 4747a92; the layout of the current flow has reached its routing stage only (run are_top_pads), whose
+figures stand in their own row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,19 +70,20 @@ top_clamps (`runs/are_top_signoff_clamps.txt`) for the top, the lane's sign-off 
 | Coverage of lines and branches (top bench) | 90% each | lines 98.1%, branches 97.0% | function_faults (`signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants,faults`, CI's function step, on the bench of commit 83a697a) |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same run |
 | Listed faults caught (sign-off's `faults`) | every one | 1 of 1: the pending-offer mutant of `rtl/are_amax.sv` line 202 fails `test=ready,seed=2` (`tests/faults/amax_pending_pop.patch`) | the same run, and CI |
-| Lane coverage; mutants (all, control) | 90%; 26 of 30, 14 of 20 | lines 98.7%, branches 98.8%; 26 of 30, 19 of 20 | lane_clamps |
-| Lane setup and hold WNS, every mode at SS, TT and FF | at least 0 | setup +178.7 ps, hold +14.9 ps | lane_clamps `slack` |
-| Lane routing, DRC, LVS | no marker | routing, LVS and the kit's deck (36 of 112 windows) clean; **own wire rules deck (whole die): 2,562 M3.S.2 markers**, all 21 nm from supply via stack pads | lane_wire_rules |
-| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane_clamps `ir` |
+| Lane coverage; mutants (all, control) | 90%; 26 of 30, 14 of 20 | lines 98.7%, branches 98.8%; 26 of 30, 19 of 20 | lane_pads |
+| Lane setup and hold WNS, every mode at SS, TT and FF | at least 0 | setup +183.3 ps, hold +15.0 ps | lane_pads `slack` |
+| Lane routing, DRC, LVS | no marker | routing, LVS, the own wire rules deck (whole die) and the kit's deck (36 of 112 windows) clean | lane_pads |
+| Lane static IR drop at 1x (61.7 mW) | 0.4% | 0.223% | lane_pads `ir` |
 | Top setup WNS, func and mbist, at SS / TT / FF | at least 0 | +32.3 / +229.4 / +300.5 ps | top_clamps `slack` |
 | Top hold WNS, every mode, at SS / TT / FF | at least 0 | +15.7 / +9.5 / +4.1 ps | top_clamps `slack` |
 | Top slew, capacitance, fanout | Liberty's and the SDC's limits | **21 slew misses at SS** (7 at TT, 6 at FF), worst 0.452 ns at `u_egress.incoming_word[59]/D`, none at a clamp; capacitance and fanout met | top_clamps `electrical` |
 | Top port registers' clock arrival | within 58.8 ps of their mean | PASS, 24 of 24 clock items | top_clamps `clocks` |
 | Top routing, DRC, LVS | no marker | **one short** (net4981 onto u_lane1's VSS strap at (71.3, 50.1) um, on V6 and M6), so routing and LVS open; DRC clean | top_clamps |
+| Top routing stage of the current flow | no marker | 0 router violations after 4 of 20 iterations; the own wire rules deck finds no marker on the stage's database streamed to GDS; the ECO passes, the final GDS and sign-off have not run | are_top_pads |
 | Top static IR drop at 1x (top share) | 2.0% | VDD 1.76%, VDD_LANE 1.93%, VSS 1.67% | top_clamps `ir` |
 | Top power at TT | - | 296.9 mW (macros' power from the figures the specification gives; an estimate) | top_clamps `power` |
 | Third ECO pass kept registers, logic, clock tree, pins and outline | unchanged | PASS | top_clamps `frozen` |
-| Flat timing over both levels' final netlists | setup and hold met | **FAIL**: hold -2.7 ps and -1.3 ps at FF on two relay flops fed from u_lane3's clamps, every mode; setup +27.7 ps at SS | `make flat-timing` |
+| Flat timing over both levels' final netlists | setup and hold met | **FAIL**: hold -2.7 ps and -1.3 ps at FF on two relay flops fed from u_lane3's clamps, every mode; setup +27.7 ps at SS | `make flat-timing` on are_top_clamps |
 | Scan shift through every chain, memory BIST, reset, four-state power-off on the final netlists | pass | PASS (power-off: RTL top with the lanes' netlists 15 min, final netlists 21 min) | `make check-scan`, `check-mbist-netlist`, `check-xreset`, `check-poweroff` |
 | Lane utilization (cells and macros over the core) | 54% start | 57.1% (cells 3,064 um2 and macros 2,247 um2 over 9,303 um2) | `make check-targets` |
 | Top free-area utilization (standard cells) | 52% start | **28.3%** (8,017 of 28,347 um2), FAIL | `make check-targets` |
@@ -95,32 +103,33 @@ project's own checks (`scripts/`: floorplan and targets, flat timing, netlist si
 a bad input.
 
 Open, with their records in `runs/`; the misses of sign-off and of the own checks also stand in `signoff/pending`:
-- **Top short at u_lane1's west edge**: `net4981` lands on V6 and M6 on u_lane1's VSS strap at (71.3, 50.1) um, which
-  opens sign-off's routing, LVS and the third pass's goal of no router violation. The routing stage leaves such a
-  short at that edge in every run on this floorplan; here the first and second ECO passes moved it (M6 obstructions
-  at the markers) but did not clear it, and the third pass's route, restarted after a pin without access point
-  (DRT-1231 at `u_ingress.buffer_offset[21]/D`, whose five nets it then cleared, a clock leaf among them), ended at 53
-  markers by its own router's report and one short by sign-off's. Keeping signal V6 off the lanes' outlines from the
-  routing stage on has not been tried. Such a short is also an M6 bend (M6.AUX.3), where the wire meets the strap sideways: on the
-  routing stage's database of run are_top_wire_rules, the own wire rules deck marks the two shorts there at
-  x = 71.28 um (y = 91.01 and 112.19 um). The kit's deck sees such a bend only where sign-off's sample of windows
-  falls.
-- **M3 tip-to-side gaps at the supply via stacks** (M3.S.2, both levels): every via stack of the grid from the M2
-  rails upward (`VIA23_1_3_36_36`) has an M3 pad 34 nm tall, and the router keeps a signal M3 wire only the
-  technology LEF's 18 nm from its 34 nm edge, which the design rule manual's tip-to-side rule needs at 25 nm. The own
-  deck finds 2,562 such gaps of 21 nm in the lane (sign-off lane_wire_rules) and 2,565 more in the top's own grid
-  (on the top's routing-stage database of run are_top_wire_rules). Not tried: a via stack whose M3 pad is over
-  36 nm tall, or an M3 keep-out of 25 nm around each pad for the router.
+- **The top of the current flow is not finished**: run are_top_pads reached the end of its routing stage with 0
+  router violations, and the own deck finds no marker on that stage's GDS; its three ECO passes, the final GDS, the
+  top's sign-off (with `--only drc --seed 11` beside it), flat timing and the own checks on its netlists have not run
+  to the end. The build continues from the first ECO pass with the settings of `make signoff`.
+- **Top short at u_lane1's west edge** (run are_top_clamps): `net4981` lands on V6 and M6 on u_lane1's VSS strap at
+  (71.3, 50.1) um, which opens sign-off's routing, LVS and the third pass's goal of no router violation, and the own
+  deck's M6.AUX.3 (a wire meeting the strap sideways). Its cause, global route guides that changed layer in the
+  gcell that u_lane1's west edge crosses 30 nm from its side, is mended in the flow of commit 90064a4 (no such guide
+  on the current flow's global route, 0 markers after its routing stage); the ECO passes of that flow have not yet
+  run to the end.
+- **M3 tip-to-side gaps at the supply via stacks** (M3.S.2): mended in both levels' grids (commit 4e79910); the lane
+  and the top's routing stage have no marker. The top's final layout has not yet been checked.
+- The comment in `flow/top/groute_stage.tcl` counts seven nets with guides in the gcell at u_lane1's west edge in run
+  are_top_wire_rules; the guides show six (`runs/are_top_pads.rst`). It is corrected with the next change of that
+  stage, since any edit of it runs the top again from its global route.
 - **Kit rules outside sign-off's windows**: sign-off's drc check runs the kit's deck on 36 of the lane's 112 windows
   of 10 um and on a sample of the top's. The own deck covers the bend and the M2, M3, M8 and M9 spacing rules on the
   whole die, and the router's own check covers the technology LEF's rules; every other rule of the kit's deck is
   judged only where the sample falls.
-- **Top slew**: 21 misses at SS (limit 0.32 ns), 7 at TT and 6 at FF, worst 0.452 ns at
+- **Top slew** (run are_top_clamps): 21 misses at SS (limit 0.32 ns), 7 at TT and 6 at FF, worst 0.452 ns at
   `u_egress.incoming_word[59]/D`; none at a clamp. The third pass left 20 of its 56 renewed nets over the detour
-  limit.
-- **Flat timing hold**: -2.7 ps and -1.3 ps at FF at `u_amax.lmax_relay_set0[112]/D` and `lmax_relay_set1[101]/D`,
-  fed from u_lane3's lane maximum through their clamps, which now stand at the pins with no buffer before them; the
-  top's sign-off, on the lane's timing model, reads hold met (+4.1 ps at FF).
+  limit. Not mended: two repairs on the renewed nets' global routes were tried in the third pass and did nothing or
+  stopped (`RSZ-0074`; `runs/are_top_pads.rst`).
+- **Flat timing hold** (run are_top_clamps): -2.7 ps and -1.3 ps at FF at `u_amax.lmax_relay_set0[112]/D` and
+  `lmax_relay_set1[101]/D`, fed from u_lane3's lane maximum through their clamps; the top's sign-off, on the lane's
+  timing model, reads hold met (+4.1 ps at FF). The repair of the current flow puts a hold uncertainty of 20 ps (for
+  the clock's 8) at each of the 540 registers that lane outputs reach; flat timing has not run on its layout yet.
 - **Top utilization**: 28.3% of the free area in standard cells at the end, against the specification's 52% start;
   the strips are sized from track counts, and the congestion asked for more room, not less.
 - **`make signoff` as one command** with three ECO passes has not run in a clean clone: run are_top_clamps was laid
@@ -145,6 +154,7 @@ Trials that the flow did not keep are kept in `runs/` as patches, outside the bu
 | `runs/are_top_bumps_trial.diff` (bump array offsets; a copy of the script, not a git patch) | b7a94ac | `runs/are_top_gc_eco.rst` |
 | `runs/are_top_eco_pass2e.diff` (a V6 obstruction along u_lane1's west edge in the ECO stage) | 3fe7ce3, and every later commit up to d326641 (the file it patches changed at 4747a92) | `runs/are_top_eco_pass2.rst` |
 | `runs/are_top_eco_clamps.diff` (the third ECO pass's clamp moves, `ECO_CLAMPS=all` and `slew`, which the clamps placed at their pins no longer need) | d326641 | `runs/are_top_detour.rst`, `runs/are_top_clamps.rst` |
+| `runs/are_top_slew_trial.diff` (a slew repair on the global routes in the third ECO pass, which stops with `RSZ-0074`) | 90064a4 | `runs/are_top_pads.rst` |
 
 ## RTL freeze
 
