@@ -98,5 +98,21 @@ The ECO passes
 --------------
 
 The first ECO pass found setup -215.9 ps at SS (27 endpoints), 327 hold endpoints, 171 slew and 6 capacitance
-violations on the routing stage's extraction, repaired (77 buffers in 99 nets for slew and capacitance, 1,256 hold
-buffers) and routed 3,749 nets again.
+violations on the routing stage's extraction, repaired (77 buffers in 99 nets for slew and capacitance, 12 cells
+resized, 3 Vt swaps for setup, 1,256 hold buffers) and routed 3,749 nets again in 58 min on 12 threads: 6,837, 694,
+205, 39, 18 and 17 violations after iterations 0 to 5, 16 from iteration 6 to 18, and 0 after the last. On its
+extraction: setup -83.1 ps at SS (3 endpoints), hold +8.7 ps at SS and +1.7 ps at FF, 31 slew misses, no
+capacitance violation. Run are_top_clamps's first pass ended at setup -71.8 ps, hold +23.2 ps (FF +8.8 ps), 36 slew
+misses and 4 markers, two of them the shorts at u_lane1's west edge.
+
+The second pass cleared three detoured clock nets (``clknet_5_5_0_clk_regs_west``, ``net6120`` and ``clk``), found
+21 setup endpoints and 30 slew misses on the first pass's extraction, repaired (5 buffers in 27 nets, 1 cell
+resized for slew; 69 for setup, 51 of them to another Vt; 76 hold buffers) and routed 246 nets in 43 min: 782, 62,
+33, 11, 11 and 0 violations after iterations 0 to 5. On its extraction: setup +33.0 ps at SS, hold +35.0 ps at SS
+and +14.9 ps at FF, 24 slew misses, no capacitance violation (run are_top_clamps's second pass: setup +0.4 ps, hold
++29.7 ps and FF +15.0 ps, 36 slew misses and the two shorts).
+
+The third pass started at 05:41 and had not finished when this record was written; the session's runs end with it.
+Its inputs are in the build folder (``6_eco_pass2.odb`` and the second pass's reports), and ``make top-final`` with
+the settings of ``make signoff`` continues from it.
+

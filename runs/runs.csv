@@ -97,3 +97,4 @@ lane_wire_rules,2026-12-27,are_lane,sign-off of the lane rebuilt from an empty b
 are_top_wire_rules,2026-12-27,are_top,rebuild from an empty build folder with the settings of make signoff; routing stage as in run are_top_clamps (12909 violations after iteration 0 and 4 at the end); own deck on its GDS streamed outside the build folder: 2565 M3.S.2 in the top's cell and 2562 in the lane's and 4 M6.AUX.3 at the two shorts on u_lane1's west edge; ECO passes not finished in the session,,,,,4 router violations,,,0c9bf1b
 lane_pads,2026-12-28,are_lane,sign-off of the lane laid out again from its power grid stage by make lane-views with the supply via pads stretched on M3 (SIGNOFF PASS 27 passed; recorded; own deck on the whole die: no marker),183.3,0.0,15.0,,0 kit-deck markers on 36 of 112 windows; 0 own-deck markers; 0 routing markers,3016.6,22622,4e79910
 are_top_pads,2026-12-28,are_top,5_route of the flow of commit 90064a4 from the floorplan stage with the settings of make signoff (detailed route 0 violations after iteration 4; extraction read by the first ECO pass; own deck on the stage's GDS streamed outside the build folder: no marker; ECO passes unfinished when recorded),-215.9,-898.9,-79.5,,0 router violations; 0 own-deck markers,,,90064a4
+are_top_pads_eco2,2026-12-28,are_top,6_eco_pass2 of run are_top_pads (second ECO pass; 246 nets routed to 0 violations; its extraction: 24 slew misses; third pass unfinished when recorded),33.0,0.0,14.9,,0 router violations,,,90064a4

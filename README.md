@@ -44,8 +44,10 @@ The design is **not signed off**.
 - **Top**: the flow of commit 90064a4 (stretched supply pads, the M6 and V6 keep-out at the lanes' strap ends, the
   closed edge gcells, hold uncertainty out of the lanes) has laid the top out through its routing stage (run
   are_top_pads, `runs/are_top_pads.rst`): detailed routing ended at 0 violations, and the own deck finds no marker on
-  that stage's database streamed to GDS. Its three ECO passes had not finished when this was written, so this layout
-  has no final GDS, no top sign-off, no flat timing and no own checks yet. The figures of the top in the table below
+  that stage's database streamed to GDS. The first two ECO passes also ended at 0 router violations; on the second's
+  extraction setup is +33.0 ps at SS, hold +35.0 ps at SS and +14.9 ps at FF, with 24 slew misses. The third pass had
+  not finished when this was written, so this layout has no final GDS, no top sign-off, no flat timing and no own
+  checks yet. The figures of the top in the table below
   are those of the last top that was signed off, run are_top_clamps (sign-off top_clamps,
   `runs/are_top_signoff_clamps.txt`), laid out by the flow of commit 4747a92, which left one short at u_lane1's west
   edge, 21 slew misses at SS and flat-timing hold misses at FF; its pending rows in `signoff/pending` stand until a
@@ -79,7 +81,7 @@ figures stand in their own row.
 | Top slew, capacitance, fanout | Liberty's and the SDC's limits | **21 slew misses at SS** (7 at TT, 6 at FF), worst 0.452 ns at `u_egress.incoming_word[59]/D`, none at a clamp; capacitance and fanout met | top_clamps `electrical` |
 | Top port registers' clock arrival | within 58.8 ps of their mean | PASS, 24 of 24 clock items | top_clamps `clocks` |
 | Top routing, DRC, LVS | no marker | **one short** (net4981 onto u_lane1's VSS strap at (71.3, 50.1) um, on V6 and M6), so routing and LVS open; DRC clean | top_clamps |
-| Top routing stage of the current flow | no marker | 0 router violations after 4 of 20 iterations; the own wire rules deck finds no marker on the stage's database streamed to GDS; the ECO passes, the final GDS and sign-off have not run | are_top_pads |
+| Top routing stage and first two ECO passes of the current flow | no marker | 0 router violations after each; the own wire rules deck finds no marker on the routing stage's database streamed to GDS; after the second pass, setup +33.0 ps at SS, hold +14.9 ps at FF and 24 slew misses on its extraction; the third pass, the final GDS and sign-off have not run | are_top_pads |
 | Top static IR drop at 1x (top share) | 2.0% | VDD 1.76%, VDD_LANE 1.93%, VSS 1.67% | top_clamps `ir` |
 | Top power at TT | - | 296.9 mW (macros' power from the figures the specification gives; an estimate) | top_clamps `power` |
 | Third ECO pass kept registers, logic, clock tree, pins and outline | unchanged | PASS | top_clamps `frozen` |
@@ -104,9 +106,10 @@ a bad input.
 
 Open, with their records in `runs/`; the misses of sign-off and of the own checks also stand in `signoff/pending`:
 - **The top of the current flow is not finished**: run are_top_pads reached the end of its routing stage with 0
-  router violations, and the own deck finds no marker on that stage's GDS; its three ECO passes, the final GDS, the
+  router violations, and the own deck finds no marker on that stage's GDS; the first two ECO passes ended at 0
+  router violations and 24 slew misses; the third ECO pass, the final GDS, the
   top's sign-off (with `--only drc --seed 11` beside it), flat timing and the own checks on its netlists have not run
-  to the end. The build continues from the first ECO pass with the settings of `make signoff`.
+  to the end. The build continues from the third ECO pass with the settings of `make signoff`.
 - **Top short at u_lane1's west edge** (run are_top_clamps): `net4981` lands on V6 and M6 on u_lane1's VSS strap at
   (71.3, 50.1) um, which opens sign-off's routing, LVS and the third pass's goal of no router violation, and the own
   deck's M6.AUX.3 (a wire meeting the strap sideways). Its cause, global route guides that changed layer in the
